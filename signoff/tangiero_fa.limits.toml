@@ -92,3 +92,8 @@ max = 190
 figure = "output_latency_spread_cycles"
 value = "bench_max_output_latency_cycles - bench_min_output_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 48% utilization, 2:1, die 242.46 x 123.39 um
+[[goal]]
+figure = "die_area_um2"
+max = 29918
