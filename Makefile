@@ -20,25 +20,34 @@ ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-# Run a stage when the content of its inputs has changed
-# $(1) stage, $(2) input files, $(3) output, $(4) command. The stamp holds
-# a hash of the inputs' content and of the settings named in $(5).
+# Run a step when the content of its inputs has changed
+# $(1) step, $(2) input files, $(3) output files, $(4) command, $(5)
+# settings that the stamp also covers, $(6) folder of the log and stamp
+# (default: the flow's). A missing or empty input or output fails the
+# step, and a failed step leaves no output behind.
 define stage
-	@mkdir -p $(FLOW_DIR)
-	@hash=$$( { sha256sum $(2); echo '$(5)'; } | sha256sum | cut -d' ' -f1 ); \
-	if [ -f $(3) ] && [ "$$(cat $(FLOW_DIR)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
-	  echo "$(1): inputs unchanged, keeping $(3)"; \
+	@folder=$(or $(6),$(FLOW_DIR)); mkdir -p $$folder; \
+	for file in $(2); do \
+	  if [ ! -s $$file ]; then echo "$(1): input $$file is missing or empty"; exit 1; fi; \
+	done; \
+	hash=$$( { sha256sum $(2); echo '$(5)'; } | sha256sum | cut -d' ' -f1 ); \
+	kept=1; for file in $(3); do [ -s $$file ] || kept=0; done; \
+	if [ $$kept = 1 ] && [ "$$(cat $$folder/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(notdir $(3))"; \
 	else \
-	  rm -f $(FLOW_DIR)/$(1).stamp; \
-	  echo "$(1): running, log in $(FLOW_DIR)/$(1).log"; \
+	  rm -f $$folder/$(1).stamp; \
+	  echo "$(1): running, log in $$folder/$(1).log"; \
 	  start=$$(date +%s); \
-	  if ! ( $(4) ) > $(FLOW_DIR)/$(1).log 2>&1; then \
-	    grep -E "^(Error|ERROR|\[ERROR)" $(FLOW_DIR)/$(1).log | tail -20; \
-	    echo "$(1): FAILED, see $(FLOW_DIR)/$(1).log"; exit 1; \
+	  if ! ( $(4) ) > $$folder/$(1).log 2>&1; then \
+	    grep -E "^(Error|ERROR|\[ERROR)" $$folder/$(1).log | tail -20; \
+	    rm -f $(3); echo "$(1): FAILED, see $$folder/$(1).log"; exit 1; \
 	  fi; \
+	  for file in $(3); do \
+	    if [ ! -s $$file ]; then echo "$(1): $$file is missing or empty"; exit 1; fi; \
+	  done; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-	  echo "$(1) $$(( $$(date +%s) - start ))" >> $(FLOW_DIR)/stage_times.txt; \
-	  echo $$hash > $(FLOW_DIR)/$(1).stamp; \
+	  echo "$(1) $$(( $$(date +%s) - start ))" >> $$folder/stage_times.txt; \
+	  echo $$hash > $$folder/$(1).stamp; \
 	fi
 endef
 
@@ -171,13 +180,25 @@ check_targets:
 scan_shift:
 	scripts/scan_shift_sim.sh --db $(TARGETS_DB)
 
+# Further draws of the sign-off's DRC windows on the final GDS
+# The DRC deck checks a sample of the die's windows. Each seed draws
+# another sample, which adds to the evidence of the whole run.
+DRC_SEEDS ?= 2 3
+.PHONY: drc_draws
+drc_draws:
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/tangiero_fa.toml -j $(FLOW_THREADS) --only drc --seed $$seed --out build/signoff/drc_seed_$$seed || status=1; \
+	done; \
+	exit $$status
+
 # Whole sign-off: the level to GDS, the sign-off command, then the own scripts.
 # Every step runs, and the target fails if any of them failed. Give
 # SIGNOFF_ARGS=--record to renew runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: gds
 	@status=0; \
-	signoff run signoff/tangiero_fa.toml --out build/signoff/tangiero_fa $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tangiero_fa.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(FLOW_DIR)/10_final.odb || status=1; \
 	$(MAKE) --no-print-directory check_targets TARGETS_DB=$(FLOW_DIR)/10_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan_shift TARGETS_DB=$(FLOW_DIR)/10_final.odb || status=1; \

@@ -23,11 +23,6 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/10_final.v
 set ::clock_tree_built 1
 read_checked_constraints
 set_parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_final.spef
-
-# Read the parasitics into each corner
-# Read once, they served only one corner, which left FF hold a few ps off.
-foreach corner $corners { read_spef -corner $corner $build_dir/10_final.spef }
+extract_corners 10_final
 report_stage 10_final none
 report_clock_arrivals

@@ -190,13 +190,27 @@ proc report_stage {name {parasitics -placement}} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  if {[llength $::corners] > 1} {
-    foreach corner $::corners {
-      puts [format "%s at %s: setup WNS %s ps, hold WNS %s ps" $name $corner \
-        [corner_slack $corner max] [corner_slack $corner min]]
-    }
-  }
+  if {[llength $::corners] > 1} { report_corners $name }
   report_design_area
+}
+
+proc report_corners {name} {
+  foreach corner $::corners {
+    puts [format "%s at %s: setup WNS %s ps, hold WNS %s ps" $name $corner \
+      [corner_slack $corner max] [corner_slack $corner min]]
+  }
+  puts [format "%s: %d slew and %d capacitance violations" $name \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Extract the routed wires and read them into each corner
+# Read once, the parasitics serve only one corner, which left FF hold a
+# few ps off.
+proc extract_corners {name} {
+  global build_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner $::corners { read_spef -corner $corner $build_dir/$name.spef }
 }
 
 # Report each clock's insertion delay and skew at the registers, with the

@@ -9,25 +9,6 @@ set ::clock_tree_built 1
 read_checked_constraints
 set_parasitics
 
-# Extract the routed wires and read them into each corner
-# Read once, the parasitics serve only one corner, which left FF hold a
-# few ps off.
-proc extract_corners {name} {
-  global build_dir platform_dir corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner $corners { read_spef -corner $corner $build_dir/$name.spef }
-}
-
-proc report_corners {name} {
-  foreach corner $::corners {
-    puts [format "%s at %s: setup WNS %s ps, hold WNS %s ps" $name $corner \
-      [corner_slack $corner max] [corner_slack $corner min]]
-  }
-  puts [format "%s: %d slew and %d capacitance violations" $name \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
 extract_corners 9_route
 report_corners 9_route
 

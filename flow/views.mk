@@ -14,33 +14,6 @@ VIEWS_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS
 # other database is used as it is.
 VIEWS_FLOW := $(if $(filter $(FLOW_DIR)/10_final.odb,$(VIEWS_DB)),gds)
 
-# Write a view when the content or the path of its inputs has changed
-# $(1) step, $(2) input files, $(3) views written, $(4) command. A missing
-# or empty input or view fails the step.
-define view
-	@mkdir -p $(VIEWS_DIR)
-	@for file in $(2); do \
-	  if [ ! -s $$file ]; then echo "$(1): input $$file is missing or empty"; exit 1; fi; \
-	done; \
-	hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
-	kept=1; for file in $(3); do [ -s $$file ] || kept=0; done; \
-	if [ $$kept = 1 ] && [ "$$(cat $(VIEWS_DIR)/$(1).stamp 2>/dev/null)" = "$$hash" ]; then \
-	  echo "$(1): inputs unchanged, keeping $(notdir $(3))"; \
-	else \
-	  rm -f $(VIEWS_DIR)/$(1).stamp; \
-	  echo "$(1): running, log in $(VIEWS_DIR)/$(1).log"; \
-	  start=$$(date +%s); \
-	  if ! ( $(4) ) > $(VIEWS_DIR)/$(1).log 2>&1; then \
-	    grep -E "^(Error|ERROR|\[ERROR)" $(VIEWS_DIR)/$(1).log | tail -20; \
-	    rm -f $(3); echo "$(1): FAILED, see $(VIEWS_DIR)/$(1).log"; exit 1; \
-	  fi; \
-	  for file in $(3); do \
-	    if [ ! -s $$file ]; then echo "$(1): $$file is missing or empty"; exit 1; fi; \
-	  done; \
-	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
-	  echo $$hash > $(VIEWS_DIR)/$(1).stamp; \
-	fi
-endef
 
 .PHONY: views view_lef view_netlist view_liberty view_sdc view_spef view_gds view_check clean_views
 
@@ -49,33 +22,33 @@ views: $(VIEWS_FLOW) view_lef view_netlist view_liberty view_sdc view_spef view_
 	@cat $(VIEWS_DIR)/readback.txt
 
 view_lef: $(VIEWS_FLOW)
-	$(call view,lef,$(VIEWS_DB) $(VIEWS_SCRIPTS),$(VIEWS_DIR)/tangiero_fa.lef, \
-	  VIEWS_STEP=lef $(VIEWS_OPENROAD))
+	$(call stage,lef,$(VIEWS_DB) $(VIEWS_SCRIPTS),$(VIEWS_DIR)/tangiero_fa.lef, \
+	  VIEWS_STEP=lef $(VIEWS_OPENROAD),,$(VIEWS_DIR))
 
 view_netlist: $(VIEWS_FLOW)
-	$(call view,netlist,$(VIEWS_DB) $(VIEWS_SCRIPTS),$(VIEWS_DIR)/tangiero_fa.v $(VIEWS_DIR)/tangiero_fa_pg.v, \
-	  VIEWS_STEP=netlist $(VIEWS_OPENROAD))
+	$(call stage,netlist,$(VIEWS_DB) $(VIEWS_SCRIPTS),$(VIEWS_DIR)/tangiero_fa.v $(VIEWS_DIR)/tangiero_fa_pg.v, \
+	  VIEWS_STEP=netlist $(VIEWS_OPENROAD),,$(VIEWS_DIR))
 
 # One corner for each session, so that no corner's clock tree stands in
 # for another's
 view_liberty: $(addprefix view_liberty_,$(VIEWS_CORNERS))
 view_liberty_%: $(VIEWS_FLOW)
-	$(call view,liberty_$*,$(VIEWS_DB) $(VIEWS_SPEF) constraints/func.sdc constraints/tangiero_fa.sdc $(VIEWS_SCRIPTS), \
-	  $(VIEWS_DIR)/tangiero_fa_$*.lib,VIEWS_STEP=model VIEWS_CORNER=$* $(VIEWS_OPENROAD))
+	$(call stage,liberty_$*,$(VIEWS_DB) $(VIEWS_SPEF) constraints/func.sdc constraints/tangiero_fa.sdc $(VIEWS_SCRIPTS), \
+	  $(VIEWS_DIR)/tangiero_fa_$*.lib,VIEWS_STEP=model VIEWS_CORNER=$* $(VIEWS_OPENROAD),,$(VIEWS_DIR))
 
 view_sdc: $(addprefix view_sdc_,$(VIEWS_MODES))
 view_sdc_%: $(VIEWS_FLOW)
-	$(call view,sdc_$*,$(VIEWS_DB) $(VIEWS_SPEF) constraints/$*.sdc constraints/tangiero_fa.sdc $(VIEWS_SCRIPTS), \
-	  $(VIEWS_DIR)/tangiero_fa_$*.sdc,VIEWS_STEP=sdc VIEWS_MODE=$* $(VIEWS_OPENROAD))
+	$(call stage,sdc_$*,$(VIEWS_DB) $(VIEWS_SPEF) constraints/$*.sdc constraints/tangiero_fa.sdc $(VIEWS_SCRIPTS), \
+	  $(VIEWS_DIR)/tangiero_fa_$*.sdc,VIEWS_STEP=sdc VIEWS_MODE=$* $(VIEWS_OPENROAD),,$(VIEWS_DIR))
 
 # The parasitics are those that the final stage extracted
 view_spef: $(VIEWS_FLOW)
-	$(call view,spef,$(VIEWS_SPEF),$(VIEWS_DIR)/tangiero_fa.spef, \
-	  cp $(VIEWS_SPEF) $(VIEWS_DIR)/tangiero_fa.spef)
+	$(call stage,spef,$(VIEWS_SPEF),$(VIEWS_DIR)/tangiero_fa.spef, \
+	  cp $(VIEWS_SPEF) $(VIEWS_DIR)/tangiero_fa.spef,,$(VIEWS_DIR))
 
 view_gds: $(VIEWS_FLOW)
-	$(call view,gds,$(VIEWS_GDS),$(VIEWS_DIR)/tangiero_fa.gds, \
-	  cp $(VIEWS_GDS) $(VIEWS_DIR)/tangiero_fa.gds)
+	$(call stage,gds,$(VIEWS_GDS),$(VIEWS_DIR)/tangiero_fa.gds, \
+	  cp $(VIEWS_GDS) $(VIEWS_DIR)/tangiero_fa.gds,,$(VIEWS_DIR))
 
 # Read the views back: abstract against models, models at a small top,
 # each mode's constraints on the netlist
@@ -83,10 +56,10 @@ VIEWS_CHECKED := $(VIEWS_DIR)/tangiero_fa.lef $(VIEWS_DIR)/tangiero_fa.v \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tangiero_fa_$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/tangiero_fa_$(mode).sdc)
 view_check: view_lef view_netlist view_liberty view_sdc
-	$(call view,check,$(VIEWS_CHECKED) flow/views.tcl,$(VIEWS_DIR)/readback.txt, \
+	$(call stage,check,$(VIEWS_CHECKED) flow/views.tcl,$(VIEWS_DIR)/readback.txt, \
 	  VIEWS_STEP=check_model $(VIEWS_OPENROAD) && \
 	  $(foreach mode,$(VIEWS_MODES),VIEWS_STEP=check_sdc VIEWS_MODE=$(mode) $(VIEWS_OPENROAD) &&) \
-	  grep -hE "^(LEF|Liberty|model|SDC|abstract)" $(VIEWS_DIR)/lef.log $(VIEWS_DIR)/check.log > $(VIEWS_DIR)/readback.txt)
+	  grep -hE "^(LEF|Liberty|model|SDC|abstract)" $(VIEWS_DIR)/lef.log $(VIEWS_DIR)/check.log > $(VIEWS_DIR)/readback.txt,,$(VIEWS_DIR))
 
 clean_views:
 	rm -rf $(VIEWS_DIR)

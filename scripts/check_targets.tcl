@@ -415,4 +415,39 @@ foreach clock [all_clocks] {
   }
 }
 
+# Scan enable settling
+# Both sign-off modes hold scan_en by case analysis, so its network to the
+# scan flops and clock gates is timed only by the flow's multicycle. Its
+# latest arrival from a change at the port must lie within one shift
+# period, and the tester waits that long between the last shift edge and
+# capture.
+set shift_period_ps 10000.0
+if {[info exists ::env(SHIFT_PERIOD_PS)]} { set shift_period_ps $::env(SHIFT_PERIOD_PS) }
+run_check scan_enable_settling "within the $shift_period_ps ps shift period" {
+  if {$parasitics_fault ne ""} { error $parasitics_fault }
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
+  set latest 0.0
+  set last ""
+  set count 0
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ne "SE"} continue
+    incr count
+    foreach edge {rise fall} {
+      set value [get_property $pin arrival_max_$edge]
+      if {$value eq "" || [string match *INF* $value] || abs($value) > 1e9} {
+        error "no arrival at [get_full_name $pin]"
+      }
+      if {$value > $latest} {
+        set latest $value
+        set last [get_full_name $pin]
+      }
+    }
+  }
+  if {$count == 0} { error "scan_en reaches no SE pin" }
+  puts "check_targets: latest scan enable arrival at $last"
+  verdict scan_enable_settling [format "%.1f ps latest arrival at %d SE pins" $latest $count] \
+    "within the $shift_period_ps ps shift period" [expr {$latest <= $shift_period_ps}]
+}
+
 finish

@@ -43,6 +43,8 @@ done
 
 cd "$(dirname "$0")/.." || fail "cannot enter the project root"
 root="$(pwd)"
+tag=four_state_sim
+source scripts/icarus.sh
 [ -n "$rtl_root" ] || rtl_root="$root"
 
 # Check the tools
@@ -51,13 +53,7 @@ for tool in iverilog timeout "$python"; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 
-# Require Icarus 13. Version 12 leaves the delayed signals of the cell
-# models' timing checks undriven, so every clock gate would give X.
-icarus_version="$(iverilog -V 2>&1 | head -1)"
-icarus_major="$(sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' <<< "$icarus_version")"
-[ -n "$icarus_major" ] && [ "$icarus_major" -ge 13 ] || fail "Icarus Verilog 13 or later is needed, found '$icarus_version'"
-vvp="$(dirname "$(command -v iverilog)")/vvp"
-[ -x "$vvp" ] || fail "no vvp beside $(command -v iverilog)"
+icarus_check
 
 # Find the cell models and the testbench
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the ASAP7 cell models cannot be found"
@@ -101,63 +97,15 @@ else
   cell_files=("$cell_dir"/asap7sc7p5t_*_RVT_*.v)
   [ -f "${cell_files[0]}" ] || fail "no cell models in $cell_dir"
 
-  # The kit models only the RVT cells. Other threshold flavours are the
-  # same logic, so each one used in the netlist gets a wrapper around its
-  # RVT twin in the build folder.
-  "$python" - "$netlist" "$work/flavour_cells.v" "${cell_files[@]}" <<'EOF' || fail "cannot model the cells of the netlist"
-import re, sys
-
-netlist, output, models = sys.argv[1], sys.argv[2], sys.argv[3:]
-used = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:L|SL))\s", open(netlist).read(), re.M))
-
-declared = {}
-for model in models:
-    text = open(model).read()
-    for match in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", text, re.M | re.S):
-        ports = [port.strip() for port in match.group(2).split(",")]
-        directions = re.findall(r"^\s*((?:input|output)\s[^;]*;)", match.group(3), re.M)
-        declared[match.group(1)] = (ports, directions)
-
-missing = []
-with open(output, "w") as wrappers:
-    for name in sorted(used):
-        twin = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_R", name)
-        if twin not in declared:
-            missing.append(name)
-            continue
-        ports, directions = declared[twin]
-        wrappers.write("module %s (%s);\n" % (name, ", ".join(ports)))
-        for line in directions:
-            wrappers.write("  %s\n" % line.strip())
-        connections = ", ".join(".%s(%s)" % (port, port) for port in ports)
-        wrappers.write("  %s rvt (%s);\nendmodule\n\n" % (twin, connections))
-print("four_state_sim: %d cell types wrapped onto their RVT models" % (len(used) - len(missing)))
-if missing:
-    sys.exit("four_state_sim: no RVT model for " + ", ".join(missing))
-EOF
+  # Wrap the other threshold flavours onto their RVT models
+  "$python" scripts/cell_models.py --tag four_state_sim --netlist "$netlist" --output "$work/flavour_cells.v" \
+    "${cell_files[@]}" || fail "cannot model the cells of the netlist"
   sources+=("$netlist" "$sram_model" "$work/flavour_cells.v" "${cell_files[@]}")
   echo "four_state_sim: gate-level netlist $netlist"
 fi
 
-# Compile
-echo "four_state_sim: compiling with $icarus_version"
-start=$(date +%s)
-if ! iverilog -g2012 -s four_state_tb -o "$work/four_state.vvp" "${sources[@]}" > "$work/compile.log" 2>&1; then
-  grep -v "sorry: \(constant selects\|ifnone\)" "$work/compile.log" | tail -20
-  fail "compile failed, see $work/compile.log"
-fi
-echo "four_state_sim: compiled in $(( $(date +%s) - start )) s, log in $work/compile.log"
-
-# Simulate
-limit="${FOUR_STATE_TIMEOUT:-1800}"
-echo "four_state_sim: simulating, seed $seed, limit $limit s, log in $work/sim.log"
-start=$(date +%s)
-timeout "$limit" "$vvp" -n "$work/four_state.vvp" +seed="$seed" 2>&1 | tee "$work/sim.log"
-status=${PIPESTATUS[0]}
-echo "four_state_sim: simulated in $(( $(date +%s) - start )) s"
-[ "$status" -ne 124 ] || fail "simulation timed out after $limit s"
-verdict="$(grep -E '^FOUR-STATE (PASS|FAIL)' "$work/sim.log" | tail -1)"
-[ -n "$verdict" ] || fail "simulation ended without a verdict (exit $status)"
-[ "$status" -eq 0 ] || fail "simulation exited with $status: $verdict"
-[ "$verdict" = "FOUR-STATE PASS" ] || fail "$verdict"
+# Compile and simulate
+icarus_compile four_state_tb "$work/four_state.vvp" "${sources[@]}"
+echo "four_state_sim: seed $seed"
+icarus_simulate "$work/four_state.vvp" "${FOUR_STATE_TIMEOUT:-1800}" FOUR-STATE +seed="$seed"
 echo "four_state_sim: PASS ($mode)"

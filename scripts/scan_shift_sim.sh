@@ -40,17 +40,15 @@ done
 
 cd "$(dirname "$0")/.." || fail "cannot enter the project root"
 root="$(pwd)"
+tag=scan_shift_sim
+source scripts/icarus.sh
 
 # Check the tools
 python="${PYTHON_EXE:-python3}"
 for tool in openroad iverilog timeout "$python"; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
-icarus_version="$(iverilog -V 2>&1 | head -1)"
-icarus_major="$(sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' <<< "$icarus_version")"
-[ -n "$icarus_major" ] && [ "$icarus_major" -ge 13 ] || fail "Icarus Verilog 13 or later is needed, found '$icarus_version'"
-vvp="$(dirname "$(command -v iverilog)")/vvp"
-[ -x "$vvp" ] || fail "no vvp beside $(command -v iverilog)"
+icarus_check
 
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the ASAP7 cell models cannot be found"
 cell_dir="$FLOW_HOME/platforms/asap7/verilog/stdcell"
@@ -189,100 +187,15 @@ fi
 echo "scan_shift_sim: netlist $netlist"
 
 # Model the cells
-# The kit models only the RVT cells, so every other flavour in the netlist
-# gets a wrapper around its RVT twin. The cell models have no delays, so a
-# flop whose clock passes more cells than its neighbour's can take the
-# neighbour's new value at the same edge. Each flop type therefore gets a
-# copy with a 50 ps output delay, and the netlist for simulation names it.
-"$python" - "$netlist" "$work/sim_netlist.v" "$work/sim_cells.v" "${cell_files[@]}" <<'EOF' || fail "cannot prepare the netlist for simulation"
-import re, sys
+# Each flop type gets a copy with an output delay, so that a flop whose
+# clock passes more cells than its neighbour's cannot take the neighbour's
+# new value at the same edge.
+"$python" scripts/cell_models.py --tag scan_shift_sim --netlist "$netlist" --output "$work/sim_cells.v" \
+  --delay-flops "$work/sim_netlist.v" --single-driver scan_out "${cell_files[@]}" \
+  || fail "cannot prepare the netlist for simulation"
 
-netlist, sim_netlist, output, models = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
-text = open(netlist).read()
-used = set(re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s", text, re.M))
-
-declared = {}
-for model in models:
-    source = open(model).read()
-    for match in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", source, re.M | re.S):
-        ports = [port.strip() for port in match.group(2).split(",")]
-        directions = re.findall(r"^\s*((?:input|output)\s[^;]*;)", match.group(3), re.M)
-        declared[match.group(1)] = (ports, directions)
-
-# Stop on a scan_out bit with more than one driver, such as a buffer left
-# on the port's old net when the chain was connected.
-output_pins = set()
-for ports, directions in declared.values():
-    for line in directions:
-        if line.startswith("output"):
-            output_pins.update(port.strip() for port in line[len("output"):].rstrip(";").split(","))
-drivers = {}
-for pin, bit in re.findall(r"\.(\w+)\(\s*scan_out\[(\d+)\]\s*\)", text):
-    if pin in output_pins:
-        drivers[bit] = drivers.get(bit, 0) + 1
-for bit in re.findall(r"^\s*assign\s+scan_out\[(\d+)\]\s*=", text, re.M):
-    drivers[bit] = drivers.get(bit, 0) + 1
-shorted = sorted((int(bit), count) for bit, count in drivers.items() if count > 1)
-if shorted:
-    sys.exit("scan_shift_sim: " + ", ".join("scan_out[%d] has %d drivers" % item for item in shorted) + " in the netlist")
-
-flops = sorted(name for name in used if re.match(r"(SDF|DFF)", name))
-wrapped = sorted(name for name in used if not name.endswith("_R") and name not in flops)
-missing = []
-with open(output, "w") as cells:
-    cells.write("`timescale 1ns/1ps\n\n")
-    for name in wrapped + flops:
-        twin = re.sub(r"_ASAP7_75t_\w+$", "_ASAP7_75t_R", name)
-        if twin not in declared:
-            missing.append(name)
-            continue
-        ports, directions = declared[twin]
-        outputs = []
-        for line in directions:
-            if line.startswith("output"):
-                outputs += [port.strip() for port in line[len("output"):].rstrip(";").split(",")]
-        if name in flops:
-            cells.write("module %s_delayed (%s);\n" % (name, ", ".join(ports)))
-            for line in directions:
-                cells.write("  %s\n" % line.strip())
-            for port in outputs:
-                cells.write("  wire %s_cell;\n  assign #0.05 %s = %s_cell;\n" % (port, port, port))
-            connections = ", ".join(".%s(%s)" % (port, port + "_cell" if port in outputs else port) for port in ports)
-        else:
-            cells.write("module %s (%s);\n" % (name, ", ".join(ports)))
-            for line in directions:
-                cells.write("  %s\n" % line.strip())
-            connections = ", ".join(".%s(%s)" % (port, port) for port in ports)
-        cells.write("  %s twin (%s);\nendmodule\n\n" % (twin, connections))
-if missing:
-    sys.exit("scan_shift_sim: no RVT model for " + ", ".join(missing))
-
-pattern = re.compile(r"^(\s*)(%s)(\s)" % "|".join(map(re.escape, flops)), re.M) if flops else None
-renamed = pattern.sub(lambda match: match.group(1) + match.group(2) + "_delayed" + match.group(3), text) if flops else text
-open(sim_netlist, "w").write(renamed)
-print("scan_shift_sim: %d flop types delayed, %d cell types wrapped onto their RVT models" % (len(flops), len(wrapped)))
-EOF
-
-# Compile
-echo "scan_shift_sim: compiling with $icarus_version"
-start=$(date +%s)
-if ! iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
-    "$testbench" "$work/sim_cells.v" "$work/sim_netlist.v" "$sram_model" "${cell_files[@]}" > "$work/compile.log" 2>&1; then
-  grep -v "sorry: \(constant selects\|ifnone\)" "$work/compile.log" | tail -20
-  fail "compile failed, see $work/compile.log"
-fi
-echo "scan_shift_sim: compiled in $(( $(date +%s) - start )) s, log in $work/compile.log"
-
-# Simulate
-limit="${SCAN_SHIFT_TIMEOUT:-3600}"
-echo "scan_shift_sim: simulating, limit $limit s, log in $work/sim.log"
-start=$(date +%s)
-timeout "$limit" "$vvp" -n "$work/scan_shift.vvp" +chains="$work/chains.txt" 2>&1 | tee "$work/sim.log"
-status=${PIPESTATUS[0]}
-echo "scan_shift_sim: simulated in $(( $(date +%s) - start )) s"
-[ "$status" -ne 124 ] || fail "simulation timed out after $limit s"
-verdict="$(grep -E '^SCAN-SHIFT (PASS|FAIL)' "$work/sim.log" | tail -1)"
-[ -n "$verdict" ] || fail "simulation ended without a verdict (exit $status)"
-[ "$status" -eq 0 ] || fail "simulation exited with $status: $verdict"
-[[ "$verdict" == "SCAN-SHIFT PASS"* ]] || fail "$verdict"
+# Compile and simulate
+icarus_compile scan_shift_tb "$work/scan_shift.vvp" \
+  "$testbench" "$work/sim_cells.v" "$work/sim_netlist.v" "$sram_model" "${cell_files[@]}"
+icarus_simulate "$work/scan_shift.vvp" "${SCAN_SHIFT_TIMEOUT:-3600}" SCAN-SHIFT +chains="$work/chains.txt"
 echo "scan_shift_sim: PASS"
