@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
+Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row. Every testbench run named below passed in it on the RTL and on the synthesized and final netlists.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -16,7 +18,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - Write staging gated while nothing is delivered. During hunt, words a to a + 117 never reach the SRAMs, so the first delivered sub-frame is stale.
      - high
      - The write side runs from the end of reset, gated by word arrival only. Read capture, crossbar and remap open from the lock decision. ``dec_valid`` and ``dec_sof`` are never gated.
-     - ``lanes``: the first delivered word is the alignment word of sub-frame a at every k. Equivalence of the final netlist is open until the first whole sign-off run.
+     - ``lanes``: the first delivered word is the alignment word of sub-frame a at every k. In run r13 the final netlist was proved equal to the synthesized netlist and to the RTL, with ``scan_en`` and ``test_mode`` at 0.
    * - DR-2
      - One 64-bit capture per lane with reads on odd cycles only. At k = 11 with five valid cycles in six, the two lane groups need new pairs on opposite parities and one misses a word.
      - medium
@@ -26,7 +28,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - Output word timed from word a + j + 1, so its latency varies with gaps and exceeds 190 after a 10-cycle gap.
      - medium
      - Output word j leaves exactly D = 180 cycles after word a + j entered, and output valid is input valid delayed by D.
-     - Figure ``output_latency_cycles`` in every run that prints it, with gaps at k = 0, 8 and 15.
+     - Figure ``output_latency_cycles`` in every run that prints it, with gaps at k = 0, 8 and 15. Run r13 gave 180 cycles with a spread of 0.
    * - DR-4
      - The first AHB transfer after ``hresetn`` rises is taken while a reset synchronizer still holds the fabric logic in reset, so the write is lost.
      - high
@@ -36,7 +38,7 @@ The plan was reviewed before design work by reading it against the requirements,
      - A core reset alone returns the core to default thresholds while AHB reads back the programmed ones. Two writes during a core reset stall the bus or tear the image. Status during a core reset shows a stale lock.
      - high
      - The whole image is sent as one snapshot and sent again whenever either domain leaves reset. The lock unit hunts only once it lands. AHB never waits. Status reports core in reset.
-     - ``resets``: programmed configuration, two writes during the reset, status reads during and after. The crossing check of the sign-off is open until the first whole run.
+     - ``resets``: programmed configuration, two writes during the reset, status reads during and after. The crossing check of run r13 found all 93 crossings of the functional mode under a listed scheme, the 23 configuration and 63 status bits among them as snapshots qualified by a synchronized request. The check covers structure only.
    * - DR-6
      - A long gap after the first word of a pair while locked leaves lanes below k reading data 256 words old.
      - medium
@@ -46,27 +48,27 @@ The plan was reviewed before design work by reading it against the requirements,
      - Two rows of eight SRAMs with a 10 um channel each need more width than the 48% rule gives.
      - high
      - Facing R0 and MY pairs around a shared channel. The floorplan script stops if the core is narrower than the rows.
-     - Floorplan run r5 with legal macros (the placement stage checks them) and the layout picture. Run r10 routed with no global-route overflow after the SRAM rows were put on the M4 track grid.
+     - The floorplan check of facing pairs, channels and halos, first passed in run r5. In run r13 the sign-off's macro check passed (inside the die, on grid, no overlap, supplies connected), and the block routed with no global-route overflow and no router violation.
    * - DR-8
      - Eight scan chains of about 1,000 flops do not hold the flops of the plan.
      - medium
      - Sixteen chains of at most about 800 flops, confirmed from the first synthesis.
-     - Flop count in the synthesis record (9,395 scan flops). The flow stitches 15 core chains of 615 or 616 flops and one fabric chain of 160. The scan shift simulation could not run on r10, whose ``scan_out`` nets had a second driver, and is open.
+     - Flop count in the synthesis record (9,395 scan flops). The flow stitches 15 core chains of 615 or 616 flops and one fabric chain of 160. The scan shift simulation of run r13 flushed all 16 chains and carried a pattern through each at its traced length.
    * - DR-9
      - Closed at the A-stepping margins alone, the B stepping needs more added instances than its 3% budget.
      - medium
      - The base is repaired with a hold margin and slew target between the A and B figures, set from a count on the first routed database.
-     - Run r10: the B figures would add or resize 359 instances (0.47%), so the base margins stay at a 3 ps hold margin and a 120 ps slew target.
+     - Run r13: on the repaired database the B figures would add or resize 274 instances (253 added and 21 resized, 0.36%), and none would move more than 5 um. The base is repaired with a hold margin of 3 ps after the clock tree and 5 ps after routing, and a 120 ps slew target.
    * - DR-10
      - The SRAM's 218 ps clock to output is a typical figure. About 310 ps is likely at SS.
      - low
      - Budgets mark it as an estimate, the SRAM view gets a 10% derate, and the capture flops sit beside the macro pins.
-     - Placement timing run.
+     - Sign-off of run r13, with the 10% derate: paths from the SRAM outputs meet setup at SS by +505.0 ps or more, well above the 70 ps that a 310 ps read would add. The figure is an estimate.
    * - DR-11
      - The clock trunk from the corner costs about 120 to 150 ps at SS before any branching.
      - low
      - The tree uses LVT or SLVT buffers and the clock gates stand beside their registers.
-     - Run r10: 79.1 ps of skew, and a latest arrival of 359.1 ps at SS against 350 ps, which is still open.
+     - The project's target check of run r13: a latest arrival of 344.3 ps at SS against 350 ps, and 72.2 ps of skew against 80 ps.
    * - DR-12
      - Quadrants named by physical channel de-rotate a swapped stream on the wrong polarization.
      - low
@@ -91,12 +93,12 @@ The plan was reviewed before design work by reading it against the requirements,
      - The asynchronous assertion of the reset synchronizer reaches the data inputs of synchronously reset flops, so on one edge some flops reset and others do not, ``dec_valid`` and ``sb_valid`` included. The fabric domain has the same fault.
      - high
      - Two plain flops follow the core reset synchronizer. The fabric domain is reset only while ``hresetn`` and its two-flop synchronized copy are both low, so the release stays immediate.
-     - ``resets`` and ``ahb``: reset edges counted in cycles at the ports. The four-state reset simulation: no control output unknown after either reset.
+     - ``resets`` and ``ahb``: reset edges counted in cycles at the ports. The four-state reset simulation finds no control output unknown after either reset, on the RTL and on the synthesized netlist in run r13.
    * - DR-17
      - A fabric reset during a configuration transfer returns the image to its reset values while the core may be copying it, so the core takes a mixture.
      - high
      - The snapshot register has no reset and changes only while request and the synchronized acknowledge are low and acknowledge has been low for three edges since request fell. Only the registers and request are reset.
-     - ``ahb``: fabric reset during a configuration transfer. The crossing check of the sign-off is open until the first whole run.
+     - ``ahb``: fabric reset during a configuration transfer. The crossing check of run r13 found the configuration image crossing only as a snapshot qualified by the synchronized request.
    * - DR-18
      - A forced rotation increase at full rate needs two SRAM reads in one read slot, so eight lanes of one output word carry wrong data.
      - medium

@@ -3,7 +3,7 @@ Tangiero-FA integration notes
 
 Tangiero-FA is delivered to the chip as one flat hard macro (``tangiero_fa``) in ASAP7, with sixteen ``fakeram7_128x64`` SRAMs inside and two clocks, ``clk`` for the core at 1.125 GHz and ``hclk`` for the AHB-Lite slave at 500 MHz. You place it as a block with its own clock trees and power grid, and you time it at the top from a Liberty model or, in a flat or hierarchical analysis, from its netlist, parasitics and constraints. The ports, registers and behaviour are described in the Tangiero-FA interface guide.
 
-The block is not signed off yet. Use the views for floorplanning and early timing at the top until it is.
+The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF. In that run the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations).
 
 Views
 -----
@@ -142,4 +142,4 @@ The SPEF is copied from the final stage, which extracted the routed layout with 
 Limitations
 -----------
 
-The SRAM is ``fakeram7_128x64``, which has an abstract and a typical timing view only. The block's sign-off derates it by 10% and reads the same view at every corner, so any figure that rests on an SRAM path is an estimate. The SRAM has no layout either, so it is an empty cell in the GDS, and DRC and LVS of the block cannot be complete until a real macro replaces it.
+The SRAM is ``fakeram7_128x64``, which has an abstract and a typical timing view only. The block's sign-off derates it by 10% and reads the same view at every corner, so any figure that rests on an SRAM path is an estimate. The SRAM has no layout either, so it is an empty cell in the GDS, and DRC and LVS of the block cannot be complete until a real macro replaces it. In run r13 the sign-off's DRC deck ran on 65 of the die's 325 windows, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck.

@@ -306,8 +306,10 @@ Floorplan
 
 The outline is 2:1. From north to south the core has three bands.
 
-- The north band holds the input registers under their pins and the search slices in lane order, so that each slice sits over the lanes of its window. The reduction and the lock unit sit in the middle of the band under the sideband pins.
+- The north band holds the input registers under their pins and the search slices in lane order, so that each slice sits over the lanes of its window. The reduction sits in the middle of the band, and the sideband output registers stand under the sideband pins.
 - The SRAM band holds two rows of eight macros. All macro pins are on one vertical edge (M4), so the macros stand in facing pairs, one R0 and one MY, around a shared channel that holds both lanes' staging and capture registers. The two rows stand one halo apart, so no cell sits between them.
 - The south band holds the crossbar and remap, with the output registers along the south edge in lane order.
 
-The register file and crossings sit at the east edge beside the AHB pins. The clock enters at the southwest corner and is carried to the middle of the core on M6 and M7, 0.16 um wide, before a balanced tree starts. The SRAM clock pins hang on the register tree, each with its own buffer, and the clock gates whose registers arrive more than 15 ps after the mean are SLVT gates of twice the drive, which keeps the insertion delay and the skew within their limits. Signals use M1 to M7. M8 and M9 carry the supply mesh, and the supply pins are on M9. The M1 and M2 rails join M5 straps every 5.4 um, and M7 carries signals, so the M5 straps join M8 through stacked vias. Over each SRAM, M5 straps every 2.16 um cross the macro's M4 supply pins and join M8 in the same way, so that a macro's current does not run along M6 to the channels. The stacked vias have a cut pitch of 80 nm and at most six rows, which keeps V6 spacing and the height of the M6 pads within the kit's rules. Static IR drop must stay within 3% per rail with 1.5 mW per SRAM.
+The register file and crossings sit at the east edge beside the AHB pins. The lock unit is placed beside them, apart from its eleven sideband output registers. Most of its signals run east, 79 to and from the crossings (63 status bits, 15 configuration bits and the landed flag) and 29 to the buffer control, against 19 from the reduction and 11 to the sideband registers, so the placer keeps the unit there (centroid at x = 210 um, y = 91 um in run r13). The lock state reaches the sideband registers over about 120 um, one register stage before the pins, and in run r13 the worst ``sb_*`` output at SS (``sb_swap``) has +251.8 ps of slack.
+
+The clock enters at the southwest corner and is carried to the middle of the core on M6 and M7, 0.16 um wide, before a balanced tree starts. The SRAM clock pins hang on the register tree, each with its own buffer, and the clock gates whose registers arrive more than 15 ps after the mean are SLVT gates of twice the drive, which keeps the insertion delay and the skew within their limits (344.3 ps and 72.2 ps at SS in run r13). Signals use M1 to M7. M8 and M9 carry the supply mesh, and the supply pins are on M9. The M1 and M2 rails join M5 straps every 5.4 um, and M7 carries signals, so the M5 straps join M8 through stacked vias. Over each SRAM, M5 straps every 2.16 um cross the macro's M4 supply pins and join M8 in the same way, so that a macro's current does not run along M6 to the channels. The stacked vias have a cut pitch of 80 nm and at most six rows, which keeps V6 spacing and the height of the M6 pads within the kit's rules. Static IR drop must stay within 3% per rail with 1.5 mW per SRAM.

@@ -43,7 +43,7 @@ Sign-off
    PASS  routing      6 of 6 items passed
    SIGNOFF PASS tangiero_fa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The worst setup path at SS runs from ``u_input/in_data[9]`` into a search slice's difference register (+117.7 ps). The worst hold path at FF runs from a lane 12 pair register into its SRAM's data input (+3.9 ps). From the sign-off's report (delay and time columns only, in ns):
+The worst setup path at SS runs from ``u_input/in_data[9]`` into a search slice's difference register (+117.7 ps). The worst hold path at FF runs from a lane 12 pair register into its SRAM's data input (+3.9 ps, an estimate that rests on the SRAM's typical hold time). From the sign-off's report (delay and time columns only, in ns):
 
 .. code-block:: text
 
@@ -73,7 +73,7 @@ The own checks then ran on the same database: the targets (9 of 9 pass), the sca
      - +117.7 / +266.0 / +303.0 ps
    * - Hold slack, func SS / TT / FF
      - -1.2 / +0.1 / -1.5 ps
-     - +5.9 / +5.3 / +3.9 ps
+     - +5.9 / +5.3 / +3.9 ps (the FF figure an estimate)
    * - Slew over 150 ps
      - 19 pins at SS
      - none (worst 132.9 ps)
