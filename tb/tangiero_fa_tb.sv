@@ -22,6 +22,12 @@ module tangiero_fa_tb;
   localparam real HCLK_PHASE_NS  = 0.737;
   localparam real STATUS_LAG_NS  = 60.0;
 
+  // The snapshot is loaded as the request rises, and the request passes two
+  // synchronizer flops before the copy register, whose output the read data
+  // register samples. A read therefore shows a core status that is at least
+  // three hclk periods old.
+  localparam real STATUS_MIN_LAG_NS = 3.0 * HCLK_PERIOD_NS;
+
   // Connect the design
   logic         clk;
   logic         rst_n;
@@ -101,6 +107,14 @@ module tangiero_fa_tb;
   fa_core_model     model;
   fa_stream         stream;
   fa_register_model regs;
+
+  // Keep the sideband fields seen at the ports, for the status lag check
+  typedef struct {
+    real        time_ns;
+    logic [8:0] fields;
+  } sideband_entry_t;
+
+  sideband_entry_t sideband_history [$];
 
   int     bench_errors;
   bit     stream_on;
@@ -188,6 +202,20 @@ module tangiero_fa_tb;
     return (core_rose < core_fell) || (t < core_rose + core_release_edges());
   endfunction
 
+  // Record the fields with the edge at which the sideband register took them
+  function automatic void record_sideband(logic [8:0] fields, real at_ns);
+    sideband_entry_t entry;
+    if ($isunknown(fields))
+      return;
+    if (sideband_history.size() > 0 && sideband_history[$].fields === fields)
+      return;
+    entry.time_ns = at_ns;
+    entry.fields = fields;
+    sideband_history.push_back(entry);
+    while (sideband_history.size() > 2 && sideband_history[1].time_ns < at_ns - 2000.0)
+      void'(sideband_history.pop_front());
+  endfunction
+
   task automatic core_cycle();
     longint       t;
     bit           valid;
@@ -215,6 +243,7 @@ module tangiero_fa_tb;
     fields.swap = sb_swap;
     fields.quad_x = sb_quad_x;
     fields.quad_y = sb_quad_y;
+    record_sideband({sb_quad_y, sb_quad_x, sb_swap, sb_lane}, $realtime - clk_high_ns);
     model.evaluate(t);
     if (t >= check_from)
       model.compare(t, sb_valid, sb_locked, fields, dec_valid, dec_sof, dec_data);
@@ -305,6 +334,24 @@ module tangiero_fa_tb;
     return (core_rose < core_fell) || (at_ns < core_reset_end_ns);
   endfunction
 
+  // Check that the hypothesis in STATUS stood on the sideband ports within the lag of the status crossing
+  function automatic void check_status_lag(real a_ns, logic [31:0] got);
+    logic [8:0] fields;
+    bit ok;
+    fields = {got[21:20], got[17:16], got[12], got[11:8]};
+    ok = 0;
+    foreach (sideband_history[e]) begin
+      real ends;
+      ends = (e + 1 < sideband_history.size()) ? sideband_history[e+1].time_ns : 1.0e30;
+      if (sideband_history[e].fields === fields && sideband_history[e].time_ns <= a_ns - STATUS_MIN_LAG_NS &&
+          ends >= a_ns - STATUS_LAG_NS)
+        ok = 1;
+    end
+    if (!ok)
+      fail($sformatf("STATUS %08h shows a hypothesis that was not on the sideband %0.0f to %0.0f ns before the read", got,
+                     STATUS_LAG_NS, STATUS_MIN_LAG_NS));
+  endfunction
+
   function automatic void check_status(longint a_edge, real a_ns, longint a_core, logic [31:0] got);
     bit must_in_reset;
     bit must_out_of_reset;
@@ -324,6 +371,7 @@ module tangiero_fa_tb;
     end
     if (must_in_reset)
       fail($sformatf("STATUS.core_in_reset clear while the core is in reset (%08h)", got));
+    check_status_lag(a_ns, got);
 
     // Check image_pending and detect that the image has landed
     if (got[3])
