@@ -49,6 +49,7 @@
   "bench": {
     "top": "tangiero_fa_tb",
     "files": [
+      "tb/fa_sram_monitor_pkg.sv",
       "model/fa_model_pkg.sv",
       "tb/tangiero_fa_tb.sv"
     ],

@@ -135,6 +135,25 @@ Output stream
 
 ``dec_valid`` is low before lock, after loss of lock and during a core reset. Once locked, each valid input word from the first delivered sub-frame on produces one output word exactly 180 cycles after it entered, so output valid follows input valid with a fixed delay. Output word j holds lanes k to 15 of input word a + j and lanes 0 to k - 1 of input word a + j + 1, remapped. ``dec_sof`` marks the first word of each sub-frame and is high only with ``dec_valid``. ``dec_data`` changes only with ``dec_valid`` high and holds the last delivered word otherwise.
 
+Lane buffers
+------------
+
+Each of the sixteen lanes stores its 32 bits of every valid word in its own SRAM, in pairs of words with packed write indices 2p and 2p + 1. The buffers are internal, but you see their accesses in the macros' power and when you simulate with the SRAM model. They follow these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Rule
+   * - Slots
+     - Counted from the end of the core reset, writes take even cycles and reads odd ones, so no SRAM makes the same kind of access at two consecutive edges. No SRAM is accessed while the core is in reset.
+   * - Writes
+     - Each pair is written once, in the first write slot after its second word has entered. The number of writes therefore equals the number of completed pairs, or falls at most two short of it while pairs are in flight.
+   * - Reads
+     - A lane reads only in the read window of a word that is delivered. Every read is followed by a delivered output word within 16 cycles (the start lead). A mapping change or ``CONTROL.enable`` cleared can halt words whose window has already been read, so this holds only while no new image is landing.
+   * - Lanes
+     - Every lane receives its pair at the same time and reads in the same window, so all sixteen SRAMs are enabled at the same edges for the same kind of access.
+
 Register map
 ------------
 

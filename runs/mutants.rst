@@ -2,31 +2,38 @@ Surviving mutants
 =================
 
 The sign-off mutants check plants one fault at a time in the RTL and runs
-the eleven bench runs against it. Of the default draw, 27 of 30 mutants
+the eleven bench runs against it. In the first round, 27 of 30 mutants
 over all modules and 16 of 20 in control logic were caught before the
-status lag check below was added, against bars of 26 and 14. Seven survived. One of them now fails
-the bench, three are equivalent to the design, and three still stand.
+status lag check below was added, against bars of 26 and 14. Seven
+survived. The status lag check caught one of them, and three are
+equivalent to the design. In the second round the SRAM access checks
+caught mutants 14 and 24, and a separate long run covers mutant 97.
+Mutant 99 is not equivalent, but no bench run can catch it yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
-     - Before
-     - After
+     - First round
+     - Status lag check
+     - SRAM access checks
      - Bar
    * - All modules
      - 27 of 30 (90%)
      - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
      - 26
    * - Control logic
      - 16 of 20 (80%), 1 proved equivalent
      - 17 of 20 (85%), 1 proved equivalent
+     - 17 of 20 (85%), 1 proved equivalent
      - 14
 
-The bench still takes 1.9 s of processor time for all eleven runs, and
-the longest run (``+test=sweep``) takes 0.63 s. Coverage is unchanged at
-99.7% of lines and 99.2% of branches, and gate-level simulation passes on
-both netlists.
+The eleven bench runs now take 2.0 s of processor time together, against
+1.9 s before the SRAM checks. Coverage is unchanged at 99.7% of lines and
+99.2% of branches. Gate-level simulation passes on both netlists, and so
+do the four-state simulations of the RTL and of the synthesized netlist
+and the scan shift simulation, which compile the same SRAM model.
 
 .. list-table::
    :header-rows: 1
@@ -43,18 +50,18 @@ both netlists.
    * - 95 (control)
      - ``disarm`` stuck at 0 in the logic of ``u_buffer_ctrl.arm``
      - Equivalent
-   * - 99 (control)
-     - ``tap_valid`` stuck at 1 in ``stop_hit``
-     - Stands, believed equivalent but not proved
    * - 14 (all)
      - ``ce_in`` of the lane 8 SRAM stuck at 1
-     - Stands, no effect at the ports
+     - Caught by every run (SRAM access checks)
    * - 24 (all)
      - ``pair_pending`` stuck at 1 in the lane 10 write enable
-     - Stands, no effect at the ports
+     - Caught by every run (SRAM access checks)
    * - 97 (control)
      - Saturation of ``LOCK_COUNT.lost`` removed
-     - Stands, needs 65,536 losses of lock
+     - Caught by the lock saturation run, outside the sign-off bench
+   * - 99 (control)
+     - ``tap_valid`` stuck at 1 in ``stop_hit``
+     - Stands. Not equivalent, and the design and the reference model disagree where it shows
 
 Status lag check (90)
 ---------------------
@@ -109,44 +116,98 @@ command that must come before ``arm_ready`` loads ``arm_synced`` afresh.
 No output can change. The sign-off check's own proof ran out of time on
 both mutants.
 
-Mutants that stand
+SRAM access checks (14, 24)
+---------------------------
+
+Mutants 14 and 24 make a lane enable its SRAM in every write slot, and
+14 in every read slot too. The extra writes land on pairs that no
+delivery still needs, so nothing changes at the ports. The SRAM model now
+reports each access, with the instance's hierarchical name, to a package
+that the testbench compiles, and the testbench checks the rules of the
+lane buffer section of the interface guide after every core edge. All
+sixteen SRAMs must be enabled at the same edges for the same kind of
+access, no SRAM may make the same kind of access at two consecutive
+edges, the writes of each SRAM must match the completed pairs, and every
+read must be followed by a delivered output word within the 16-cycle
+start lead. Accesses are judged only once the core reset has acted, so
+the random start of gate-level simulation does not count. On the clean
+RTL a read leads its output word by at most 8 cycles in every run.
+
+.. code-block:: text
+
+   14: ERROR bench edge 28: tangiero_fa_tb.dut.gen_lane[8].u_lane_buffer.u_sram.u_macro made 0 writes and 1 reads, tangiero_fa_tb.dut.gen_lane[0].u_lane_buffer.u_sram.u_macro 0 and 0
+   14: ERROR bench edge 62: SRAM read at edge 46 serves no output word within 16 edges
+   24: ERROR bench edge 29: tangiero_fa_tb.dut.gen_lane[10].u_lane_buffer.u_sram.u_macro made 1 writes and 0 reads, tangiero_fa_tb.dut.gen_lane[0].u_lane_buffer.u_sram.u_macro 0 and 0
+   24: ERROR bench edge 1005: tangiero_fa_tb.dut.gen_lane[10].u_lane_buffer.u_sram.u_macro made 489 writes for 488 completed pairs
+
+Both mutants fail all eleven runs. To see the checks fail again, run the
+mutants check and repeat ``mutants/runs/14.log.cmd`` or ``24.log.cmd``
+from its output folder. The rule against two accesses of one kind at
+consecutive edges has not been seen to fail, because no drawn mutant
+breaks the alternation of the slots.
+
+Lock saturation run (97)
+------------------------
+
+Mutant 97 shows only at the 65,536th loss of lock, at least 11.5 million
+core cycles into a run. At gate level that would take about 90 minutes
+for each of the eight repeats, so the run stands outside the sign-off
+bench. ``scripts/lock_saturation.sh`` builds ``tests/lock_saturation_tb.sv``
+with the RTL in Verilator. The testbench sets ``MISS_LIMIT`` to 1, and
+after each lock it moves the alignment word to another lane position, so
+the next check misses and lock is lost. It reads ``LOCK_COUNT`` and
+``MISS_COUNT`` after 65,534 losses and again after 65,541, with the
+alignment words stopped so that the counters are quiet. With the option
+``--fault tests/cases/lock_count_wrap.sed`` the script applies the mutant
+to a copy of the RTL and passes only if the run fails on
+``LOCK_COUNT.lost``.
+
+.. code-block:: text
+
+   [13516.6 us] below the limit: 65534 locks, 65534 losses, LOCK_COUNT fffefffe, MISS_COUNT 0000fffe
+   [13518.3 us] past the limit: 65541 locks, 65541 losses, LOCK_COUNT ffffffff, MISS_COUNT 0000ffff
+   LOCK-SATURATION PASS
+
+   with the fault:
+   [13518.3 us] past the limit: 65541 locks, 65541 losses, LOCK_COUNT 0005ffff, MISS_COUNT 0000ffff
+   ERROR edge 15206136: LOCK_COUNT.lost 5 after 65541 losses, expected 65535
+
+Each lock and loss takes 232 words, because the moved word is not taken
+as the next detection, so a run covers 15.2 million core cycles (13.5 ms).
+It takes about 2 minutes on one thread, of which 20 s is the build. The
+sign-off mutants check still counts 97 as a survivor, since it runs only
+the sign-off bench.
+
+Mutant 99 (stands)
 ------------------
 
 Mutant 99 lets a pending stop act at an idle cycle of the start tap when
 the next word at the tap is the stop word, instead of at the stop word.
-Idle tap cycles deliver nothing, so only two things can differ. The first
-is a start at the stop word, which the design blocks. It needs a matured
-arm synchronized to the stop word, so the new sub-frame must begin at the
-stop word, which happens only after a slip from k of 8 or less to k of 9
-or more, where the spacing rule blocks the start anyway. The second is the
-mapping carried by the idle stages, the armed one instead of the running
-one. The lane buffers read it only as the second edge of the last read
-window of the old delivery, and in that window each lane selects the same
-stored word for the delivered edge under either mapping. The effect on the
-lane buffers' later state was not proved. A trial run made 600 slips with
-a miss limit of 1 and one to three idle cycles before the missed word,
-which put the armed mapping on about 700 idle stages of a running
-delivery. The mutant passed every time, so no test was added.
+The stop word can then start a new delivery, which the design blocks with
+``~stop_hit``. That needs a matured arm synchronized to the stop word,
+which happens only after a slip from k of 8 or less to k of 9 or more
+with ``MISS_LIMIT`` at 1, where the new word a is the missed word. The
+first round took the spacing rule to block that start in every case. It
+does not when a forced mapping is on, because the armed and the running
+mapping then have the same lane, so ``spaced`` holds.
 
-Mutants 14 and 24 make a lane enable its SRAM in every write slot. When no
-pair is due, the address is that of the pair whose even word is in the
-input register or comes next, and the data is the last completed pair.
-That SRAM word holds words from 256 valid words before, which no delivery
-still needs, since a word leaves 180 cycles after it enters, and the
-pair's own write follows when its odd word enters. The extra reads of 14
-are never captured. Nothing changes at the ports. An assertion on the
-SRAM pins could catch both, but the sign-off design check forbids a bench
-that reaches inside ``dut`` or uses ``bind``, and the mutated and
-gate-level netlists are flat, with escaped instance names that the RTL
-does not have. The rule that a lane enables its SRAM only for a due write
-or read is therefore not checked, and it was not added to the interface
-guide.
+A trial run with ``FORCE`` at lane 6, ``MISS_LIMIT`` at 1, slips from k of
+1 to 8 up to k of 9 to 15 at full rate, and one idle cycle just before
+the missed word, tells the mutant from the design. The mutant delivers
+from the missed word, which the reference model expects as sub-frame a,
+because the slip did not raise the lane position of the delivery. The
+clean design does not deliver it, and the
+model reports the missing words.
 
-Mutant 97 shows only at the 65,536th loss of lock. Each loss needs a lock
-(117 valid words) and a miss with ``MISS_LIMIT`` at 1, about 175 words in
-all, so a run needs at least 11.5 million core cycles (10.2 ms). The
-design alone simulates at about 173,000 cycles/s in Verilator, which gives
-66 s, against 1.9 s for all runs today. Gate-level simulation runs at
-about 2,100 cycles/s, so each of the eight gate-level repeats would take
-about 90 minutes, over the 20-minute limit of that check. No run was
-added.
+.. code-block:: text
+
+   clean:  ERROR model edge 588: output word of input word 379 (edge 408) missing, mapping k=6 swap=0 qx=0 qy=0
+   mutant: forced slip 7 -> 9: delivery from word 379, sub-frame word 379
+
+The specification allows both readings. The start rule delivers
+sub-frame a, while the rule for a loss through missed sub-frames delivers
+no word of the sub-frame whose miss ended lock, and the missed word is
+both. Until the specification settles the case and the model follows it,
+a run of this scenario would fail on the clean design, so none was added
+to the bench. If the design's behaviour is confirmed, the same run
+catches mutant 99.

@@ -63,8 +63,10 @@ seq_cells="$(ls "$cell_dir"/asap7sc7p5t_SEQ_RVT_*.v 2> /dev/null | head -1)"
 
 testbench="tests/four_state_tb.sv"
 sram_model="sim/fakeram7_128x64.sv"
+sram_monitor="tb/fa_sram_monitor_pkg.sv"
 [ -f "$testbench" ] || fail "$testbench is missing"
 [ -f "$sram_model" ] || fail "$sram_model is missing"
+[ -f "$sram_monitor" ] || fail "$sram_monitor is missing"
 
 # Choose the build folder
 if [ -n "$netlist" ]; then
@@ -78,8 +80,9 @@ mkdir -p "$work" || fail "cannot create $work"
 rm -f "$work"/four_state.vvp "$work"/compile.log "$work"/sim.log
 
 # Collect the sources. The testbench goes first, so its timescale also
-# covers the design files that follow it.
-sources=("$testbench")
+# covers the design files that follow it. The SRAM model imports the
+# monitor package, which Icarus needs to see before the model.
+sources=("$testbench" "$sram_monitor")
 if [ "$mode" = rtl ]; then
   mapfile -t design_files < <("$python" -c '
 import json

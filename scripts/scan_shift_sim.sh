@@ -57,8 +57,10 @@ cell_files=("$cell_dir"/asap7sc7p5t_*_RVT_*.v)
 
 testbench="tests/scan_shift_tb.sv"
 sram_model="sim/fakeram7_128x64.sv"
+sram_monitor="tb/fa_sram_monitor_pkg.sv"
 [ -f "$testbench" ] || fail "$testbench is missing"
 [ -f "$sram_model" ] || fail "$sram_model is missing"
+[ -f "$sram_monitor" ] || fail "$sram_monitor is missing"
 
 # Pick the database
 if [ -z "$database" ]; then
@@ -196,6 +198,6 @@ echo "scan_shift_sim: netlist $netlist"
 
 # Compile and simulate
 icarus_compile scan_shift_tb "$work/scan_shift.vvp" \
-  "$testbench" "$work/sim_cells.v" "$work/sim_netlist.v" "$sram_model" "${cell_files[@]}"
+  "$testbench" "$sram_monitor" "$work/sim_cells.v" "$work/sim_netlist.v" "$sram_model" "${cell_files[@]}"
 icarus_simulate "$work/scan_shift.vvp" "${SCAN_SHIFT_TIMEOUT:-3600}" SCAN-SHIFT +chains="$work/chains.txt"
 echo "scan_shift_sim: PASS"

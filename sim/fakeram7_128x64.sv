@@ -23,4 +23,16 @@ module fakeram7_128x64 (
       rd_out <= memory[addr_in];
   end
 
+  // Report every access to the testbench's monitor. The model only
+  // writes to the monitor and never reads it.
+  import fa_sram_monitor_pkg::*;
+
+  int monitor_id;
+
+  initial monitor_id = sram_register($sformatf("%m"));
+
+  always @(posedge clk) begin
+    sram_clock(monitor_id, ce_in, we_in);
+  end
+
 endmodule

@@ -4,6 +4,7 @@
 
 module tangiero_fa_tb;
   import fa_model_pkg::*;
+  import fa_sram_monitor_pkg::*;
 
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_CONTROL    = 12'h004;
@@ -216,6 +217,80 @@ module tangiero_fa_tb;
       void'(sideband_history.pop_front());
   endfunction
 
+  // Check the SRAM accesses that the macro models report
+
+  localparam int SRAMS = 16;
+
+  bit     sram_reset_seen;
+  bit     sram_differs [SRAMS];
+  longint sram_read_edges [$];
+  longint sram_writes_seen;
+  longint sram_reads_seen;
+  longint sram_writes_total;
+  longint sram_reads_total;
+  int     sram_read_lead_max;
+
+  function automatic void sram_restart();
+    sram_clear();
+    sram_read_edges.delete();
+    sram_writes_seen = 0;
+    sram_reads_seen = 0;
+  endfunction
+
+  // Compare the accesses of every SRAM up to edge e with those of the first
+  function automatic void check_srams(longint e);
+    longint pairs;
+    longint reads;
+    if (sram_names.size() != SRAMS) begin
+      fail($sformatf("%0d SRAM models report accesses, expected %0d", sram_names.size(), SRAMS));
+      return;
+    end
+    for (int id = 1; id < SRAMS; id++)
+      if ((sram_writes[id] != sram_writes[0] || sram_reads[id] != sram_reads[0]) && !sram_differs[id]) begin
+        fail($sformatf("%s made %0d writes and %0d reads, %s %0d and %0d", sram_names[id], sram_writes[id],
+                       sram_reads[id], sram_names[0], sram_writes[0], sram_reads[0]));
+        sram_differs[id] = 1;
+      end
+
+    // Write each completed pair once, soon after its second word
+    pairs = model.widx / 2;
+    reads = 0;
+    for (int id = 0; id < SRAMS; id++) begin
+      if (sram_repeats[id] != 0) begin
+        fail($sformatf("%s made the same kind of access at two consecutive edges", sram_names[id]));
+        sram_repeats[id] = 0;
+      end
+      if (sram_writes[id] > pairs || sram_writes[id] < pairs - 2)
+        fail($sformatf("%s made %0d writes for %0d completed pairs", sram_names[id], sram_writes[id], pairs));
+      reads += sram_reads[id];
+    end
+    sram_writes_total += sram_writes[0] - sram_writes_seen;
+    sram_writes_seen = sram_writes[0];
+
+    // A mapping change or CONTROL.enable can halt words whose window was already read, so reads
+    // made while an image lands are not matched to output words.
+    if (reads != sram_reads_seen) begin
+      if (!model.window_open)
+        sram_read_edges.push_back(e);
+      sram_reads_seen = reads;
+      sram_reads_total++;
+    end
+  endfunction
+
+  // Match reads to the next delivered output word at edge t
+  function automatic void check_sram_reads(longint t, logic delivered);
+    while (sram_read_edges.size() > 0 && t - sram_read_edges[0] > START_LEAD) begin
+      fail($sformatf("SRAM read at edge %0d serves no output word within %0d edges", sram_read_edges[0], START_LEAD));
+      void'(sram_read_edges.pop_front());
+    end
+    if (delivered === 1'b1) begin
+      foreach (sram_read_edges[r])
+        if (t - sram_read_edges[r] > sram_read_lead_max)
+          sram_read_lead_max = t - sram_read_edges[r];
+      sram_read_edges.delete();
+    end
+  endfunction
+
   task automatic core_cycle();
     longint       t;
     bit           valid;
@@ -238,6 +313,15 @@ module tangiero_fa_tb;
     end
     reset_edge = core_reset_edge(t);
 
+    // Check the SRAM accesses of edge t - 1, and forget those made before the reset took effect
+    if (core_reset_edge(t - 1))
+      sram_reset_seen = 1;
+    if (core_reset_edge(t - 1) || model.in_reset || !sram_reset_seen) begin
+      sram_restart();
+    end else begin
+      check_srams(t - 1);
+    end
+
     // Check the outputs sampled at edge t
     fields.lane = sb_lane;
     fields.swap = sb_swap;
@@ -245,6 +329,7 @@ module tangiero_fa_tb;
     fields.quad_y = sb_quad_y;
     record_sideband({sb_quad_y, sb_quad_x, sb_swap, sb_lane}, $realtime - clk_high_ns);
     model.evaluate(t);
+    check_sram_reads(t, dec_valid);
     if (t >= check_from)
       model.compare(t, sb_valid, sb_locked, fields, dec_valid, dec_sof, dec_data);
     // Check that the first word of a sub-frame carries AX and AY as sent
@@ -1575,6 +1660,13 @@ module tangiero_fa_tb;
     sent_checked = 0;
     check_from = 8;
     measuring = 0;
+    sram_reset_seen = 0;
+    sram_differs = '{default: 0};
+    sram_writes_seen = 0;
+    sram_reads_seen = 0;
+    sram_writes_total = 0;
+    sram_reads_total = 0;
+    sram_read_lead_max = 0;
 
     clk = 0;
     hclk = 0;
@@ -1668,6 +1760,10 @@ module tangiero_fa_tb;
     if (model.output_latency >= 0)
       $display("FIGURE output_latency_cycles %0d", model.output_latency);
     note($sformatf("%0d reports, %0d words delivered, %0d locks", model.reports, model.delivered, model.acquired));
+    note($sformatf("%0d SRAMs, %0d writes and %0d reads each, reads at most %0d edges ahead of their output word",
+                   sram_names.size(), sram_writes_total, sram_reads_total, sram_read_lead_max));
+    if (sram_writes_total == 0)
+      fail("no SRAM write was reported");
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
