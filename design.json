@@ -67,7 +67,8 @@
       "+test=ahb",
       "+test=resets",
       "+test=resets +test_mode=1",
-      "+test=counts"
+      "+test=counts",
+      "+test=forced_slip"
     ]
   },
   "spec": "doc/plan.rst",

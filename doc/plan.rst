@@ -142,7 +142,7 @@ The report of an alignment word is sampled by carrier recovery at T_e + 9, where
 
 Delivery starts with the first sub-frame start s (s = a + 58n, n = 0, 1, 2 and so on) for which ``sb_locked`` is sampled high no later than edge T_s + 164 (D less the start lead). Lock is declared by the report of word e2 = a + 116 (a + 117 for k of 9 or more), sampled at T_e2 + 9, so delivery starts with sub-frame a when T_e2 - T_a is at most 155 cycles. That holds while the 117 valid words after word a arrive within 155 cycles, which is 75.5% valid cycles. The line rate gives 83%. Below that bound the first delivered sub-frame is a + 58. After a mapping change, delivery restarts in the same way, counted from the edge at which the new image took effect in the core.
 
-A new delivery at a higher lane position than the one before it must not begin less than three valid words after the last delivered word, because the lanes between the two positions would need two pairs in one read slot. Such a delivery begins at the next sub-frame instead. This arises after a slip from k of 8 or less to k of 9 or more with ``MISS_LIMIT`` at 1, where the new word a is the missed word itself.
+A new delivery at a higher lane position than the one before it must not begin less than three valid words after the last delivered word, because the lanes between the two positions would need two pairs in one read slot. Such a delivery begins at the next sub-frame instead. This arises after a slip from k of 8 or less to k of 9 or more, where the new word a is the missed word that ended lock.
 
 The start lead covers the read pipeline. A lane reads on odd cycles only, while lanes at or above k read word a + j and lanes below k read word a + j + 1, so the two groups need new words on either parity. Each lane therefore keeps three words (the pair last read and the upper word of the pair before it), and its read address comes from a tap of the valid delay line ahead of first use.
 
@@ -156,6 +156,8 @@ Output word j reads word a + j + 1, which may enter long after word a + j. The p
 With both gaps at most G, this holds for G up to 79. G is set to 64, which leaves 30 cycles of margin. While locked, a gap of G idle edges or fewer changes nothing. When the input has been idle for G + 1 consecutive edges, lock is lost, ``sb_locked`` falls within 12 cycles, and the output words of the last two valid words before the gap are not delivered, because their data may not be in the SRAM. Every earlier output word is delivered. Gaps are counted from the last valid word in every state and judged only while locked.
 
 When lock is lost through missed sub-frames, no word of the sub-frame whose miss ended lock is delivered. When it is lost through ``CONTROL.enable``, delivery ends at the next word that has not been read.
+
+The rule for a loss through missed sub-frames takes precedence over the start of delivery when the first sub-frame a of the next lock begins on the word whose miss ended lock, as it can after a slip from k of 8 or less to k of 9 or more, so delivery then begins at a + 58. Without a forced mapping, the rule of three valid words for a delivery at a higher lane position holds back sub-frame a as well, so the case shows only when the lane position is forced.
 
 Clocks, resets and modes
 ------------------------

@@ -523,6 +523,7 @@ package fa_model_pkg;
     hypothesis_t reported;
     int          word_a;
     int          check_word;
+    int          miss_stop;
     int          miss_run;
     int          miss_run_alt;
     int          acquired;
@@ -625,6 +626,7 @@ package fa_model_pkg;
       reported = '0;
       word_a = 0;
       check_word = NEVER;
+      miss_stop = -1;
       miss_run = 0;
       miss_run_alt = 0;
       acquired = 0;
@@ -890,6 +892,10 @@ package fa_model_pkg;
       s = word_a;
       while (s + SUBFRAME_WORDS <= i && store_edge[s % STORE] + START_DEADLINE < sampled)
         s += SUBFRAME_WORDS;
+      // Skip a sub-frame that begins on the word whose miss ended the last lock. Under a forced
+      // lane nothing else blocks it, and the stop rule takes precedence over the start rule.
+      if (s == miss_stop)
+        s += SUBFRAME_WORDS;
       n.start_lo = s;
       n.start_hi = s;
       n.stop_lo = NEVER;
@@ -952,7 +958,8 @@ package fa_model_pkg;
                 miss_run_alt = miss_run;
                 miss_run = 0;
                 locked_level(t, 0);
-                stop_all(i - ((hyp.lane >= 9) ? 1 : 0));
+                miss_stop = i - ((hyp.lane >= 9) ? 1 : 0);
+                stop_all(miss_stop);
               end
             end
           end

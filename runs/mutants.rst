@@ -2,13 +2,14 @@ Surviving mutants
 =================
 
 The sign-off mutants check plants one fault at a time in the RTL and runs
-the eleven bench runs against it. In the first round, 27 of 30 mutants
-over all modules and 16 of 20 in control logic were caught before the
+the bench runs against it. In the first round, 27 of 30 mutants over
+all modules and 16 of 20 in control logic were caught before the
 status lag check below was added, against bars of 26 and 14. Seven
 survived. The status lag check caught one of them, and three are
 equivalent to the design. In the second round the SRAM access checks
 caught mutants 14 and 24, and a separate long run covers mutant 97.
-Mutant 99 is not equivalent, but no bench run can catch it yet.
+Mutant 99 is not equivalent. Once the specification had settled the
+delivery case that it shows in, a twelfth bench run caught it.
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +18,33 @@ Mutant 99 is not equivalent, but no bench run can catch it yet.
      - First round
      - Status lag check
      - SRAM access checks
+     - Forced slip run
      - Bar
    * - All modules
      - 27 of 30 (90%)
      - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 26
    * - Control logic
      - 16 of 20 (80%), 1 proved equivalent
      - 17 of 20 (85%), 1 proved equivalent
      - 17 of 20 (85%), 1 proved equivalent
+     - 18 of 20 (90%), 1 proved equivalent
      - 14
 
-The eleven bench runs now take 2.0 s of processor time together, against
-1.9 s before the SRAM checks. Coverage is unchanged at 99.7% of lines and
-99.2% of branches. Gate-level simulation passes on both netlists, and so
-do the four-state simulations of the RTL and of the synthesized netlist
-and the scan shift simulation, which compile the same SRAM model.
+The twelve bench runs take 2.5 s of processor time together when they
+are repeated one after another, and the forced slip run takes 0.14 s of
+that. The eleven took 2.0 s after the SRAM checks and 1.9 s before them.
+Apart from the new run the growth comes from the load on the machine,
+because the other runs did not change. The sign-off bench check itself
+reported 3.3 s on a busier machine, far below its limit of 40 s.
+Coverage is unchanged at 99.7% of lines and 99.2% of branches.
+Gate-level simulation passes on both netlists with all twelve runs. The
+four-state simulations of the RTL and of the synthesized netlist and the
+scan shift simulation passed with the SRAM checks. They use neither the
+bench nor the reference model, so they were not repeated for the forced
+slip run.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +72,7 @@ and the scan shift simulation, which compile the same SRAM model.
      - Caught by the lock saturation run, outside the sign-off bench
    * - 99 (control)
      - ``tap_valid`` stuck at 1 in ``stop_hit``
-     - Stands. Not equivalent, and the design and the reference model disagree where it shows
+     - Caught by ``+test=forced_slip``
 
 Status lag check (90)
 ---------------------
@@ -178,36 +189,50 @@ It takes about 2 minutes on one thread, of which 20 s is the build. The
 sign-off mutants check still counts 97 as a survivor, since it runs only
 the sign-off bench.
 
-Mutant 99 (stands)
-------------------
+Forced slip run (99)
+--------------------
 
 Mutant 99 lets a pending stop act at an idle cycle of the start tap when
 the next word at the tap is the stop word, instead of at the stop word.
 The stop word can then start a new delivery, which the design blocks with
-``~stop_hit``. That needs a matured arm synchronized to the stop word,
-which happens only after a slip from k of 8 or less to k of 9 or more
-with ``MISS_LIMIT`` at 1, where the new word a is the missed word. The
-first round took the spacing rule to block that start in every case. It
-does not when a forced mapping is on, because the armed and the running
-mapping then have the same lane, so ``spaced`` holds.
+``~stop_hit``. That needs a matured arm synchronized to the stop word. It
+happens after a slip from k of 8 or less to k of 9 or more, where the new
+word a is the word whose miss ended lock. ``MISS_LIMIT`` need not be 1.
+At a limit of 2 the second miss ends lock, and the new word a is that
+second missed word. Without a forced mapping the new lane position is
+higher than the old one, and ``spaced`` blocks the start as well. With a
+forced mapping the armed and the running mapping have the same lane, so
+``spaced`` holds and only ``~stop_hit`` blocks it.
 
-A trial run with ``FORCE`` at lane 6, ``MISS_LIMIT`` at 1, slips from k of
-1 to 8 up to k of 9 to 15 at full rate, and one idle cycle just before
-the missed word, tells the mutant from the design. The mutant delivers
-from the missed word, which the reference model expects as sub-frame a,
-because the slip did not raise the lane position of the delivery. The
-clean design does not deliver it, and the
-model reports the missing words.
+In this case the reference model followed the start rule and expected
+sub-frame a, while the design follows the stop rule and delivers nothing
+of the sub-frame whose miss ended lock. The specification now says that
+the stop rule takes precedence, so delivery begins at a + 58. The model
+moves the first sub-frame of a lock by one sub-frame when it begins on
+the word whose miss ended the previous lock. Without a forced mapping
+this gives the same start as the spacing rule, and the other eleven runs
+are unchanged.
+
+``+test=forced_slip`` forces lane 6 and locks eight times, at k of 1 to 8
+with ``MISS_LIMIT`` at 1 and 2 in turn. It then moves the alignment word
+to k of 9 to 15 at full rate, with one idle cycle just before the missed
+word that ends lock. The testbench checks that the new word a is that
+missed word and that delivery begins at a + 58. The model checks every
+output word, so a word delivered early or missing fails the run. On the
+clean RTL delivery resumes at a + 58 in all eight cases.
 
 .. code-block:: text
 
-   clean:  ERROR model edge 588: output word of input word 379 (edge 408) missing, mapping k=6 swap=0 qx=0 qy=0
-   mutant: forced slip 7 -> 9: delivery from word 379, sub-frame word 379
+   clean:  [573.4 ns] forced_slip: miss limit 1, slip k=3 to k=13: delivery from word 437, missed word 379
+   clean:  [1369.1 ns] forced_slip: miss limit 2, slip k=3 to k=10: delivery from word 1266, missed word 1208
+   clean:  BENCH PASS
+   99:     ERROR model edge 588: output word 379 (input word 379 at edge 408) not as expected: no delivery expected
+   99:     BENCH FAIL: 10 errors
 
-The specification allows both readings. The start rule delivers
-sub-frame a, while the rule for a loss through missed sub-frames delivers
-no word of the sub-frame whose miss ended lock, and the missed word is
-both. Until the specification settles the case and the model follows it,
-a run of this scenario would fail on the clean design, so none was added
-to the bench. If the design's behaviour is confirmed, the same run
-catches mutant 99.
+With ``FORCE`` off, the same run passes both on the unmutated netlist of
+the mutants check and with mutant 99 applied, which confirms that only a
+forced mapping shows the mutant. To see the run fail again, run the
+mutants check and repeat ``mutants/runs/99.log.cmd`` from its output
+folder. The testbench's own checks of the new word a and of the start
+word have not been seen to fail, because the model's word-by-word check
+fails first.

@@ -1331,6 +1331,55 @@ module tangiero_fa_tb;
     drain();
   endtask
 
+  // Slip from k of 8 or less to k of 9 or more under a forced lane, so that the new sub-frame a
+  // begins on the word whose miss ended lock. The idle cycle just before that word puts its index
+  // at the start tap one edge early, and the stop must still wait for the word itself.
+
+  task automatic test_forced_slip();
+    hypothesis_t h;
+    hypothesis_t slipped;
+    int offset;
+    int limit;
+    int missed_word;
+    bring_up();
+    configure(REG_FORCE, (6 << 4) | 1);
+    for (int n = 0; n < 8; n++) begin
+      limit = 1 + n % 2;
+      configure(REG_MISS_LIMIT, limit);
+      h = make_hypothesis(1 + stream.rng.below(8), stream.rng.below(2), stream.rng.below(4), stream.rng.below(4));
+      stream.start_subframes(stream.count + 10, h);
+      expect_lock(h, 800);
+      wait_started();
+      wait_delivered(4);
+      wait_checks(1);
+
+      // Slip the lane and put one idle cycle before the word whose miss ends lock
+      offset = stream.count - model.widx;
+      missed_word = stream.next_align + (limit - 1) * SUBFRAME_WORDS;
+      stream.gap(missed_word - 1, 1);
+      slipped = make_hypothesis(9 + stream.rng.below(7), h.swap, h.quad_x, h.quad_y);
+      stream.channel = slipped;
+      wait_state(HUNT, 300 * limit, "loss of lock after a slip under a forced lane");
+      expect_lock(slipped, 600);
+      if (model.word_a != missed_word - offset)
+        fail($sformatf("sub-frame word %0d after the slip, the missed word is %0d", model.word_a, missed_word - offset));
+      wait_started();
+      if (model.segments[$].start_lo != model.word_a + SUBFRAME_WORDS)
+        fail($sformatf("delivery after the forced slip starts at word %0d, sub-frame word %0d",
+                       model.segments[$].start_lo, model.word_a));
+      note($sformatf("miss limit %0d, slip k=%0d to k=%0d: delivery from word %0d, missed word %0d", limit, h.lane,
+                     slipped.lane, model.segments[$].start_lo, model.word_a));
+      wait_delivered(4);
+
+      // End lock with a gap and let the output drain
+      stream.stop_subframes();
+      stream.gap(stream.count + 2, GAP_LIMIT + 1);
+      wait_state(HUNT, 200, "loss of lock after a gap of G + 1");
+      core_wait(OUTPUT_LATENCY + 20);
+    end
+    drain();
+  endtask
+
   // Change the forced mapping and CONTROL.enable
 
   task automatic test_config();
@@ -1718,6 +1767,7 @@ module tangiero_fa_tb;
       "sweep":  watchdog_ns = 40000.0;
       "lanes":  watchdog_ns = 12000.0;
       "counts": watchdog_ns = 40000.0;
+      "forced_slip": watchdog_ns = 20000.0;
       default:  watchdog_ns = 8000.0;
     endcase
     $display("tangiero_fa_tb: test %s, seed %0d, clk %0.4f ns, hclk %0.1f ns, test_mode %0d", test_name, seed,
@@ -1752,6 +1802,7 @@ module tangiero_fa_tb;
       "ahb":      test_ahb();
       "resets":   test_resets();
       "counts":   test_counts();
+      "forced_slip": test_forced_slip();
       default:    give_up({"unknown test ", test_name});
     endcase
 
