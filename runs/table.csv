@@ -12,3 +12,4 @@ r10,5249862,GDS (12 router markers; hold misses after routing),92.6,0.0,-9.0,0,1
 r11,5249862,GDS (hold and slew misses after routing),116.8,0.0,-10.5,0,0,7824,15685,55,,r11_grid_and_trunk.rst
 r12,5249862,GDS (hold and slew misses after routing),117.2,0.0,-1.5,0,0,7824,15745,55,,r12_clock_gates.rst
 r13,5249862,GDS (SIGNOFF PASS),117.7,0.0,3.9,0,0,7824,15764,56,274 (0.36%),r13_post_route_repair.rst
+r14,5249862,GDS (SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r14_merged_flow.rst
