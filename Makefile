@@ -51,7 +51,7 @@ define stage
 	fi
 endef
 
-.PHONY: ci synth floorplan pdn scan global_place scan_stitch place cts global_route detail_route route_repair final gds eco_count route_image congestion_image ci_flow check_floorplan layout_image signoff_early clean_flow
+.PHONY: ci synth floorplan pdn scan global_place scan_stitch place cts global_route detail_route route_repair final gds eco_count route_image congestion_image eco_image ci_flow check_floorplan layout_image signoff_early clean_flow
 
 synth:
 	$(call stage,synth,$(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/func.sdc,$(SYNTH_NETLIST), \
@@ -123,13 +123,16 @@ eco_count:
 
 # Floorplan and scan targets on the latest placed database
 PLACED_DB ?= $(lastword $(wildcard $(FLOW_DIR)/5_stitched.odb $(FLOW_DIR)/6_placed.odb))
+FLOORPLAN_DB ?=
 check_floorplan:
-	PLACED_DB=$(PLACED_DB) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+	PLACED_DB=$(PLACED_DB) $(if $(FLOORPLAN_DB),FLOORPLAN_DB=$(FLOORPLAN_DB)) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
-# Layout picture of the placed database, one colour for each unit
+# Layout picture of the latest placed database, or of LAYOUT_DB, one colour for each unit
+LAYOUT_DB ?= $(PLACED_DB)
 IMAGE_FILE ?= $(FLOW_DIR)/placed.png
 layout_image:
-	IMAGE_DB=$(PLACED_DB) IMAGE_BOXES=$(FLOW_DIR)/image.boxes $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/image.log
+	IMAGE_DB=$(LAYOUT_DB) IMAGE_BOXES=$(FLOW_DIR)/image.boxes $(OPENROAD) flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
+	  || { tail -3 $(FLOW_DIR)/image.log; exit 1; }
 	IMAGE_BOXES=$(FLOW_DIR)/image.boxes IMAGE_FILE=$(IMAGE_FILE) klayout -zz -r flow/image.py
 
 # Routed layout picture from the GDS, and the global route's demand map
@@ -143,10 +146,19 @@ congestion_image:
 	IMAGE_DB=$(FLOW_DIR)/8_grt.odb IMAGE_BOXES=$(FLOW_DIR)/congestion.boxes $(OPENROAD) flow/congestion.tcl
 	IMAGE_BOXES=$(FLOW_DIR)/congestion.boxes IMAGE_FILE=$(CONGESTION_IMAGE) klayout -zz -r flow/congestion.py
 
+# ECO picture: the cells that the B-stepping ECO adds or resizes, over a faded placement
+ECO_IMAGE ?= $(ECO_DIR)/b_stepping.png
+eco_image:
+	IMAGE_DB=$(ECO_DIR)/b_stepping.odb IMAGE_BASE_DB=$(ECO_BASE) IMAGE_BOXES=$(ECO_DIR)/eco_image.boxes \
+	  $(OPENROAD) flow/image.tcl > $(ECO_DIR)/eco_image.log 2>&1 || { tail -3 $(ECO_DIR)/eco_image.log; exit 1; }
+	grep "^ECO against" $(ECO_DIR)/eco_image.log
+	IMAGE_BOXES=$(ECO_DIR)/eco_image.boxes IMAGE_FILE=$(ECO_IMAGE) klayout -zz -r flow/image.py
+
 signoff_early:
 	signoff run signoff/tangiero_fa.toml --early $(PLACED_DB) --out build/signoff_early
 
 # Hand-off views
+include eco/eco.mk
 include flow/views.mk
 
 # Continuous integration
@@ -167,9 +179,17 @@ four_state_netlist: synth
 ci_flow: scan_stitch
 	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(FLOW_DIR)/5_stitched.odb
 	$(MAKE) --no-print-directory signoff_early PLACED_DB=$(FLOW_DIR)/5_stitched.odb
+	signoff run signoff/tangiero_fa_b.toml --early $(SYNTH_NETLIST) --out build/signoff_early_b
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
+
+# Lock counter saturation, on the RTL and on a copy with the deliberate
+# fault, which must fail
+.PHONY: lock_saturation
+lock_saturation:
+	scripts/lock_saturation.sh
+	scripts/lock_saturation.sh --fault tests/cases/lock_count_wrap.sed
 
 # Own target checks and scan shift simulation on the latest database
 TARGETS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/8_grt.odb $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_repaired.odb $(FLOW_DIR)/10_final.odb))
@@ -177,8 +197,9 @@ TARGETS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/7_cts.o
 check_targets:
 	PLACED_DB=$(TARGETS_DB) openroad -no_init -threads 2 -exit scripts/check_targets.tcl
 
+SCAN_WORK ?= build/targets/scan_shift
 scan_shift:
-	scripts/scan_shift_sim.sh --db $(TARGETS_DB)
+	scripts/scan_shift_sim.sh --db $(TARGETS_DB) --work $(SCAN_WORK)
 
 # Further draws of the sign-off's DRC windows on the final GDS
 # The DRC deck checks a sample of the die's windows. Each seed draws
@@ -192,16 +213,36 @@ drc_draws:
 	done; \
 	exit $$status
 
-# Whole sign-off: the level to GDS, the sign-off command, then the own scripts.
-# Every step runs, and the target fails if any of them failed. Give
-# SIGNOFF_ARGS=--record to renew runs/signoff.csv.
+# Whole sign-off of both levels
+# The base goes to GDS and is signed off with the own scripts first, so
+# that its verdict stands whatever the ECO does. The B stepping's ECO then
+# runs on the base to GDS and gets the same. Each level's views are
+# written before its sign-off, which holds the committed abstract and
+# models equal to them. Every step runs, and the target fails if any of
+# them failed. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv, and
+# --release for the release bars. SIGNOFF_LEVELS=tangiero_fa leaves the
+# B stepping out.
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b
 signoff: gds
 	@status=0; \
+	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa || status=1; \
 	signoff run signoff/tangiero_fa.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(FLOW_DIR)/10_final.odb || status=1; \
 	$(MAKE) --no-print-directory check_targets TARGETS_DB=$(FLOW_DIR)/10_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan_shift TARGETS_DB=$(FLOW_DIR)/10_final.odb || status=1; \
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory four_state_netlist || status=1; \
+	$(MAKE) --no-print-directory lock_saturation || status=1; \
+	if [ -z "$(filter tangiero_fa_b,$(SIGNOFF_LEVELS))" ]; then \
+	  echo "signoff: the B stepping is left out by SIGNOFF_LEVELS"; \
+	elif $(MAKE) --no-print-directory eco_gds; then \
+	  $(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_b || status=1; \
+	  signoff run signoff/tangiero_fa_b.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa_b $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory eco_check || status=1; \
+	  $(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb || status=1; \
+	  $(MAKE) --no-print-directory scan_shift TARGETS_DB=$(ECO_DIR)/b_stepping.odb SCAN_WORK=build/targets/scan_shift_b || status=1; \
+	else \
+	  echo "signoff: the ECO failed, so the B stepping is not signed off"; status=1; \
+	fi; \
 	exit $$status

@@ -67,3 +67,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches sixteen chains after global placement; scan_out is tied low in the RTL"
+
+# Committed abstract and timing models, written by make views
+[[rebuilt]]
+committed = "views/tangiero_fa.lef"
+built = "build/views/tangiero_fa/tangiero_fa.lef"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_SS.lib"
+built = "build/views/tangiero_fa/tangiero_fa_SS.lib"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_TT.lib"
+built = "build/views/tangiero_fa/tangiero_fa_TT.lib"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_FF.lib"
+built = "build/views/tangiero_fa/tangiero_fa_FF.lib"
