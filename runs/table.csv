@@ -13,3 +13,4 @@ r11,5249862,GDS (hold and slew misses after routing),116.8,0.0,-10.5,0,0,7824,15
 r12,5249862,GDS (hold and slew misses after routing),117.2,0.0,-1.5,0,0,7824,15745,55,,r12_clock_gates.rst
 r13,5249862,GDS (SIGNOFF PASS),117.7,0.0,3.9,0,0,7824,15764,56,274 (0.36%),r13_post_route_repair.rst
 r14,5249862,GDS (SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r14_merged_flow.rst
+r15,5249862,GDS (clean make signoff; SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r15_clean_closure.rst
