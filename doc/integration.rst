@@ -3,7 +3,7 @@ Tangiero-FA integration notes
 
 Tangiero-FA is delivered to the chip as one flat hard macro (``tangiero_fa``) in ASAP7, with sixteen ``fakeram7_128x64`` SRAMs inside and two clocks, ``clk`` for the core at 1.125 GHz and ``hclk`` for the AHB-Lite slave at 500 MHz. You place it as a block with its own clock trees and power grid, and you time it at the top from a Liberty model or, in a flat or hierarchical analysis, from its netlist, parasitics and constraints. The ports, registers and behaviour are described in the Tangiero-FA interface guide.
 
-The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF. In that run the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations).
+The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations).
 
 Views
 -----
@@ -131,6 +131,13 @@ Signal pins sit on the die edge. They are on M5 on the north and south edges and
 ``VDD`` and ``VSS`` are pins on M9, vertical stripes 1.6 um wide that repeat every 10.8 um over the height of the core. Below them, M8 joins the M5 and M6 straps, which reach the M1 and M2 rails and, through M5, the SRAMs' M4 supply pins. Connect your grid to the M9 stripes from Pad through V9.
 
 ``clk`` enters at the southwest corner, where a root buffer drives a trunk to the middle of the core and the balanced tree starts. Bring your clock to that corner. ``hclk`` enters on the east edge beside the AHB-Lite pins and drives the fabric domain's tree from there. The models' clock tree paths give each tree's insertion delay at each corner.
+
+Scan test
+---------
+
+The sixteen chains shift at 10 ns (``scan_in[15:0]`` to ``scan_out[15:0]``, 15 core chains of 615 or 616 flops and one fabric chain of 160) with ``test_mode`` and ``scan_en`` high and both ``rst_n`` and ``hresetn`` held high. Each chain inverts at every flop, because the scan flop has only a QN output, and the scan shift simulation gives the number of inversions of each chain.
+
+Both sign-off modes hold ``scan_en`` constant, so its network to the 9,507 SE pins of the scan flops and clock gates is timed only by the project's target check. In run r15 the last SE pin (a register file flop at the east edge) settles 946.2 ps at SS after ``scan_en`` changes at the port. Allow at least that long, rounded up to one 10 ns shift period, between the last shift edge and the capture clock, and again between capture and the first shift edge.
 
 Constraints and parasitics
 --------------------------
