@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
-Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row. Every testbench run named below passed in it on the RTL and on the synthesized and final netlists.
+Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named below passed in both on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - Closed at the A-stepping margins alone, the B stepping needs more added instances than its 3% budget.
      - medium
      - The base is repaired with a hold margin and slew target between the A and B figures, set from a count on the first routed database.
-     - Run r13: on the repaired database the B figures would add or resize 274 instances (253 added and 21 resized, 0.36%), and none would move more than 5 um. The base is repaired with a hold margin of 3 ps after the clock tree and 5 ps after routing, and a 120 ps slew target.
+     - Run r13: on the repaired database the B figures would add or resize 274 instances (253 added and 21 resized, 0.36%), and none would move more than 5 um. The base is repaired with a hold margin of 3 ps after the clock tree and 5 ps after routing, and a 120 ps slew target. The B sign-off itself is still open: no ECO run has met the B figures yet.
    * - DR-10
      - The SRAM's 218 ps clock to output is a typical figure. About 310 ps is likely at SS.
      - low

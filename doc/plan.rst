@@ -315,3 +315,12 @@ The outline is 2:1. From north to south the core has three bands.
 The register file and crossings sit at the east edge beside the AHB pins. The lock unit is placed beside them, apart from its eleven sideband output registers. Most of its signals run east, 79 to and from the crossings (63 status bits, 15 configuration bits and the landed flag) and 29 to the buffer control, against 19 from the reduction and 11 to the sideband registers, so the placer keeps the unit there (centroid at x = 210 um, y = 91 um in run r13). The lock state reaches the sideband registers over about 120 um, one register stage before the pins, and in run r13 the worst ``sb_*`` output at SS (``sb_swap``) has +251.8 ps of slack.
 
 The clock enters at the southwest corner and is carried to the middle of the core on M6 and M7, 0.16 um wide, before a balanced tree starts. The SRAM clock pins hang on the register tree, each with its own buffer, and the clock gates whose registers arrive more than 15 ps after the mean are SLVT gates of twice the drive, which keeps the insertion delay and the skew within their limits (344.3 ps and 72.2 ps at SS in run r13). Signals use M1 to M7. M8 and M9 carry the supply mesh, and the supply pins are on M9. The M1 and M2 rails join M5 straps every 5.4 um, and M7 carries signals, so the M5 straps join M8 through stacked vias. Over each SRAM, M5 straps every 2.16 um cross the macro's M4 supply pins and join M8 in the same way, so that a macro's current does not run along M6 to the channels. The stacked vias have a cut pitch of 80 nm and at most six rows, which keeps V6 spacing and the height of the M6 pads within the kit's rules. Static IR drop must stay within 3% per rail with 1.5 mW per SRAM.
+
+B stepping
+----------
+
+The B stepping carries a longer lifetime rating at a higher junction temperature. It keeps the RTL, the outline, the pins, the macros and the clock tree of the A stepping and differs only in its timing figures: hold uncertainty rises from 5 to 10 ps at SS and FF in both modes, and the maximum transition falls from 150 to 100 ps on every net, SRAM pins included. Setup stays at 25 ps of uncertainty at SS, and every other figure of the A stepping applies unchanged. The B constraints are the A constraints followed by ``eco/b_stepping.sdc``.
+
+The B stepping is made by a timing ECO on the routed A database (``make eco``). At most 3% of the A database's instances may be added or resized, no cell may move more than 5 um, and no clock buffer may be added, although one may be resized. The ECO first upsizes the drivers of nets over the transition limit, buffers the nets that upsizing cannot bring under it, repairs hold with HB delay cells, and legalizes only the new and resized cells. It then routes the changed nets beside the kept wires.
+
+The A stepping was repaired with margins between the two sets of figures, so that the ECO stays small: a hold margin of 3 ps after the clock tree and 5 ps after routing, and a transition target of 120 ps (20% under the limit). With those margins, a repair count on the A database (run r13, the same layout as r15) gives 274 instances (253 added, 21 resized, 0.36%) for the B figures, none moved more than 5 um. The B stepping is not yet signed off.
