@@ -8,7 +8,7 @@ The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b449
 Views
 -----
 
-``make views`` writes every view into ``build/views``.
+``make views`` writes every view of the A stepping into ``build/views/tangiero_fa``, and ``views/`` holds the committed copies of its abstract and models.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,8 @@ Views
      - The block's constraints for each mode in one file
    * - ``readback.txt``
      - Pin counts and example arcs read back from the views
+
+The B stepping's views are written the same way into ``build/views/tangiero_fa_b``, with ``tangiero_fa_b`` in place of ``tangiero_fa`` in every file name, from the ECO's database, parasitics and GDS (``build/eco/b_stepping.*``). The B revision has the same ports, pins, outline, macros and clock tree, so its abstract has the same pins and obstructions as the A revision's, and you can swap one revision for the other without changing the top. Its SDC files carry the B figures (10 ps of hold uncertainty, a 100 ps transition limit), and its models carry the delays of the ECO's cells and wires. The B revision is not signed off yet, and its views are not yet committed.
 
 Building the views
 ------------------
