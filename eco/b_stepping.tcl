@@ -11,33 +11,59 @@ proc report_progress {step} {
     [expr {[clock seconds] - $::eco_start}] [expr {$peak / 1048576.0}]]
 }
 
-# Find the base
-# openroad passes no arguments to a script, so the routed base database
-# comes in ECO_BASE and its parasitics in ECO_BASE_SPEF.
+# Pick the pass and its input
+# The first pass repairs slew on the base. The second repairs hold, and
+# any slew left, on the routed and extracted result of the first. A net
+# that a repair splits keeps its old parasitics until it is routed again,
+# which hid hold misses of up to 20 ps when both were repaired at once.
+# openroad passes no arguments to a script, so the base comes in ECO_BASE
+# and ECO_BASE_SPEF, and the pass in ECO_PASS.
 foreach name {ECO_BASE ECO_BASE_SPEF} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "$name does not name a file" }
 }
-set base_db [file normalize $::env(ECO_BASE)]
-set base_spef [file normalize $::env(ECO_BASE_SPEF)]
-puts "eco: base $base_db, parasitics $base_spef, output in $build_dir"
+set pass $::env(ECO_PASS)
+if {$pass eq "slew"} {
+  set input_db [file normalize $::env(ECO_BASE)]
+  set input_spef [file normalize $::env(ECO_BASE_SPEF)]
+} elseif {$pass eq "hold"} {
+  set input_db $build_dir/b_stepping_slew.odb
+  set input_spef $build_dir/b_stepping_slew.spef
+} else {
+  error "ECO_PASS is $pass, not slew or hold"
+}
+puts "eco: $pass pass on $input_db, output in $build_dir"
 
-# Load the base with the B constraints
-load_stage $base_db {SS FF}
+# Load the input with the B constraints
+load_stage $input_db {SS FF}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_checked_constraints
 read_sdc $project_dir/eco/b_stepping.sdc
 set_parasitics
-foreach corner $corners { read_spef -corner $corner $base_spef }
-report_corners base
-report_check_types -max_slew -violators > $build_dir/base.slew.rpt
+foreach corner $corners { read_spef -corner $corner $input_spef }
+report_corners ${pass}_input
+report_check_types -max_slew -violators > $build_dir/b_stepping_${pass}.input_slew.rpt
 report_progress load
+
+# Note the base's cells
+# Moves and changes are counted from the base in both passes.
+set base_cells {}
+set base_database [odb::dbDatabase_create]
+odb::read_db $base_database [file normalize $::env(ECO_BASE)]
+foreach inst [[[$base_database getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  dict set base_cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
+}
+odb::dbDatabase_destroy $base_database
+set base_instances [dict size $base_cells]
+puts "eco: $base_instances instances in the base, filler aside"
 
 # Take out the filler
 remove_fillers
 
-# Note every instance and the pins of every net
+# Note every instance of the input and the pins of every net
 set masters {}
 set statuses {}
 set places {}
@@ -47,7 +73,6 @@ foreach inst [$block getInsts] {
   dict set statuses $name [$inst getPlacementStatus]
   dict set places $name [list {*}[$inst getLocation] [$inst getOrient]]
 }
-set base_instances [dict size $masters]
 
 proc net_terms {net} {
   set terms [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -59,7 +84,33 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set net_pins [$net getName] [net_terms $net]
 }
-puts "eco: $base_instances instances in the base, filler aside"
+
+# List the cells that keep their size
+# A cell that the first pass moved could be moved again by a second resize,
+# beyond reach of its base place. repair_design swaps hold delay cells for
+# buffers of the same function, which took 37 ps of hold from the SRAM
+# data inputs at FF. dont_touch would also bar buffers at their pins, so
+# any resize of these cells is undone after each repair instead.
+set fixed_size {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved_before [expr {[dict exists $base_cells $name] && [lrange [dict get $base_cells $name] 1 2] ne [$inst getLocation]}]
+  if {$moved_before || [string match HB* [[$inst getMaster] getName]]} { dict set fixed_size $name 1 }
+}
+puts "eco: [dict size $fixed_size] cells keep their size"
+
+proc restore_sizes {} {
+  global fixed_size masters
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name flag} $fixed_size {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] eq [dict get $masters $name]} continue
+    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+    incr restored
+  }
+  if {$restored} { puts "eco: $restored resizes undone" }
+}
 
 # Open an incremental global route
 # Clock nets above the leaves take M6 and M7, as in the base.
@@ -106,20 +157,26 @@ proc drive_candidates {cell} {
   lmap entry [lsort -real -index 0 [dict values $candidates]] { lindex $entry 1 }
 }
 
-sta::with_output_to_variable slew_report { report_check_types -max_slew -violators }
-set limits {}
-foreach {line pin_name limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $slew_report] {
-  set pattern [string map {[ \\[ ] \\]} $pin_name]
-  set pin [get_pins -quiet $pattern]
-  if {$pin eq ""} { set pin [get_ports -quiet $pattern] }
-  if {$pin eq ""} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} continue
-  set net_name [get_full_name $net]
-  if {![dict exists $limits $net_name] || $limit < [lindex [dict get $limits $net_name] 0]} {
-    dict set limits $net_name [list $limit $net]
+# List the nets over their slew limit, each with its tightest limit
+proc slew_violations {} {
+  sta::with_output_to_variable report { report_check_types -max_slew -violators }
+  set limits {}
+  foreach {line pin_name limit} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
+    set pattern [string map {[ \\[ ] \\]} $pin_name]
+    set pin [get_pins -quiet $pattern]
+    if {$pin eq ""} { set pin [get_ports -quiet $pattern] }
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net_name [get_full_name $net]
+    if {![dict exists $limits $net_name] || $limit < [lindex [dict get $limits $net_name] 0]} {
+      dict set limits $net_name [list $limit $net]
+    }
   }
+  return $limits
 }
+
+set limits [slew_violations]
 set upsized 0
 dict for {net_name entry} $limits {
   lassign $entry limit net
@@ -127,7 +184,7 @@ dict for {net_name entry} $limits {
   if {[llength $driver] != 1} continue
   set inst [get_cells -of_objects $driver]
   set cell [get_lib_cells -of_objects $inst]
-  if {[get_property $cell is_memory]} continue
+  if {[get_property $cell is_memory] || [dict exists $fixed_size [[sta::sta_to_db_inst $inst] getName]]} continue
   set inputs [lmap input [input_nets $inst] { list $input [worst_slew $input] }]
   set kept ""
   foreach candidate [drive_candidates $cell] {
@@ -153,16 +210,54 @@ dict for {net_name entry} $limits {
 puts "eco: [dict size $limits] nets over the slew limit, $upsized drivers upsized"
 report_progress upsize
 
-# Buffer the remaining slew violations
+# Repair with the tools
+# repair_design buffers what upsizing left. It passes over some nets that
+# the extracted parasitics show over the limit, and some of their drivers
+# have no larger size, so each net still over the limit then gets one
+# buffer after its driver, the smallest that brings both nets 10% under the
+# limit, because the buffer's own net has no wires yet. Hold is repaired
+# with the HB delay cells in the second pass, 5 ps over the uncertainty as
+# in the base's post-route repair, because the new wires take some back.
 set repair_slew_margin_pct 5
-repair_design -slew_margin $repair_slew_margin_pct -cap_margin 0
-
-# Repair hold with the HB delay cells
-# The repair aims 5 ps over the hold uncertainty, as the base's post-route
-# repair does, because the new wires take some hold back.
 set repair_hold_margin_ps 5
+set buffer_sizes {x2 x3 x4 x6f x8 x12f}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin $repair_hold_margin_ps -setup_margin 0
+
+proc buffer_remaining {} {
+  global buffer_sizes
+  set inserted 0
+  dict for {net_name entry} [slew_violations] {
+    lassign $entry limit net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: note: $net_name stays over its slew limit"
+      continue
+    }
+    regexp {_ASAP7_75t_[A-Z]+$} [get_name [get_lib_cells -of_objects [get_cells -of_objects $driver]]] flavour
+    incr inserted
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUF[lindex $buffer_sizes 0]$flavour] 0] -net $net \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net]
+    set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    foreach size $buffer_sizes {
+      replace_cell $buffer [lindex [get_lib_cells */BUF$size$flavour] 0]
+      if {max([worst_slew $net], [worst_slew $output]) <= 0.9 * $limit} break
+    }
+    puts "eco: $net_name buffered with [get_name [get_lib_cells -of_objects $buffer]]"
+  }
+  puts "eco: $inserted nets buffered after repair_design"
+}
+
+proc repair_slew_and_hold {} {
+  global pass repair_slew_margin_pct repair_hold_margin_ps
+  repair_design -slew_margin $repair_slew_margin_pct -cap_margin 0
+  restore_sizes
+  buffer_remaining
+  if {$pass eq "hold"} {
+    repair_timing -hold -hold_margin $repair_hold_margin_ps -setup_margin 0
+    restore_sizes
+  }
+}
+repair_slew_and_hold
 report_progress repair
 
 # Sort the changed instances
@@ -192,29 +287,24 @@ proc legalize {movable args} {
   detailed_placement {*}$args
 }
 
-# Give a resized cell that finds no room within reach its base size back,
-# keep it from being resized again, and let the repairs buffer instead.
-set held {}
+# Give a resized cell that finds no room within reach its input size back,
+# keep it at that size, and repair again.
 for {set round 1} {1} {incr round} {
   lassign [changed_cells] added resized
-  set placement_log $build_dir/b_stepping.placement.log
+  set placement_log $build_dir/b_stepping_$pass.placement.log
   if {![catch {tee -file $placement_log [list legalize $resized -max_displacement {3 2}]} message]} break
   set channel [open $placement_log]
   set stuck [lmap {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} [read $channel]] { set name }]
   close $channel
   if {![llength $stuck] || $round > 3} { error "legalization failed: $message" }
   foreach name $stuck {
-    set inst [$block findInst $name]
-    $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
-    $inst setDoNotTouch 1
-    lappend held $inst
-    puts "eco: $name keeps its base size, no room within reach"
+    dict set fixed_size $name 1
+    puts "eco: $name keeps its input size, no room within reach"
   }
-  repair_design -slew_margin $repair_slew_margin_pct -cap_margin 0
-  repair_timing -hold -hold_margin $repair_hold_margin_ps -setup_margin 0
+  restore_sizes
+  repair_slew_and_hold
 }
 legalize $added
-foreach inst $held { $inst setDoNotTouch 0 }
 dict for {name status} $statuses {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} { $inst setPlacementStatus $status }
@@ -222,34 +312,47 @@ dict for {name status} $statuses {
 foreach name [dict keys $added] { [$block findInst $name] setPlacementStatus PLACED }
 check_placement -verbose
 
-# Count added and resized instances
-set added [dict keys $added]
-set resized [dict keys $resized]
-set share [expr {100.0 * ([llength $added] + [llength $resized]) / $base_instances}]
-puts [format "eco: %d instances added, %d resized, %.2f%% of %d" [llength $added] [llength $resized] $share $base_instances]
-
-# Measure the moves of the base's cells
-set moved {}
+# Count the changes from the base
+set base_added 0
+set base_resized 0
 set largest 0.0
 set farthest ""
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name]} continue
-  lassign [dict get $places $name] x y orient
+  if {![dict exists $base_cells $name]} {
+    incr base_added
+    continue
+  }
+  lassign [dict get $base_cells $name] master x y
+  if {[[$inst getMaster] getName] ne $master} { incr base_resized }
   lassign [$inst getLocation] new_x new_y
-  if {$new_x == $x && $new_y == $y && [$inst getOrient] eq $orient} continue
-  lappend moved $name
   set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
   if {$distance > $largest} {
     set largest $distance
     set farthest $name
   }
 }
-puts [format "eco: %d base cells moved, largest move %.2f um (%s)" [llength $moved] $largest $farthest]
+set share [expr {100.0 * ($base_added + $base_resized) / $base_instances}]
+set summary [format "eco: %d instances added and %d resized since the base, %.2f%% of %d, largest move %.2f um (%s)" \
+  $base_added $base_resized $share $base_instances $largest $farthest]
+puts $summary
+
+# Find the cells of this pass that moved
+set added [dict keys $added]
+set resized [dict keys $resized]
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} continue
+  lassign [dict get $places $name] x y orient
+  lassign [$inst getLocation] new_x new_y
+  if {$new_x != $x || $new_y != $y || [$inst getOrient] ne $orient} { lappend moved $name }
+}
+puts "eco: this pass added [llength $added], resized [llength $resized] and moved [llength $moved] instances"
 report_progress legalize
 
 # Route the changed nets globally
-global_route -end_incremental -congestion_report_file $build_dir/b_stepping.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/b_stepping_$pass.congestion.rpt
 
 # Remove the wires of every net whose pins changed or moved
 set changed_insts {}
@@ -275,10 +378,9 @@ foreach net [$block getNets] {
 puts "eco: [dict size $rerouted] nets to route, the wires of every other net kept"
 
 # Hand the placed database to the route
-save_stage b_stepping_placed
-set channel [open $build_dir/b_stepping.rerouted.txt w]
+save_stage b_stepping_${pass}_placed
+set channel [open $build_dir/b_stepping_$pass.rerouted.txt w]
 puts $channel [join [lsort [dict keys $rerouted]] \n]
 close $channel
-report_progress repair_and_placement
-puts [format "eco: %d instances added, %d resized, %.2f%% of %d" [llength $added] [llength $resized] $share $base_instances]
-puts [format "eco: largest move of a base cell %.2f um" $largest]
+report_progress placement
+puts $summary

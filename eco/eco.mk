@@ -5,7 +5,7 @@ ECO_BASE ?= $(FLOW_DIR)/10_final.odb
 ECO_BASE_SPEF ?= $(basename $(ECO_BASE)).spef
 ECO_FLOORPLAN ?= $(FLOW_DIR)/2_floorplan.odb
 ECO_SCRIPTS := eco/b_stepping.tcl eco/b_stepping_route.tcl eco/b_stepping.sdc $(FLOW_SCRIPTS) $(CONSTRAINTS)
-ECO_ROUTE_ATTEMPTS ?= 3
+ECO_ROUTE_ATTEMPTS ?= 5
 ECO_OUTPUTS := $(addprefix $(ECO_DIR)/b_stepping.,odb def v spef)
 
 # The base database waits for its final stage. Any other copy is used as
@@ -14,21 +14,24 @@ ECO_BASE_STAGE := $(if $(filter $(FLOW_DIR)/10_final.odb,$(ECO_BASE)),final)
 
 .PHONY: eco eco_gds eco_check
 
-# Repair and legalize, then route the changed nets. A route that stops on
-# a pin without an access point is run again in a new process with that
-# pin's net added, and the last resort routes the whole block from its
-# guides.
+# Two passes, slew and then hold, each repairing and legalizing, then
+# routing the changed nets. A route that stops on a pin without an access
+# point runs again in a new process with that pin's net added, and the
+# last resort routes the whole block from its guides.
 eco: $(ECO_BASE_STAGE)
 	$(call stage,eco,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_SCRIPTS),$(ECO_OUTPUTS), \
 	  export FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) && \
 	  rm -f $(ECO_DIR)/b_stepping.no_access.txt && \
-	  $(OPENROAD) eco/b_stepping.tcl && \
-	  routed=0 && \
-	  for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	    echo "eco: route attempt $$attempt" && \
-	    if $(OPENROAD) eco/b_stepping_route.tcl; then routed=1; break; fi; \
-	  done && \
-	  if [ $$routed = 0 ]; then ECO_ROUTE_ALL=1 $(OPENROAD) eco/b_stepping_route.tcl; fi,,$(ECO_DIR))
+	  for pass in slew hold; do \
+	    echo "eco: $$pass pass" && \
+	    ECO_PASS=$$pass $(OPENROAD) eco/b_stepping.tcl || exit 1; \
+	    routed=0; \
+	    for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	      echo "eco: $$pass route attempt $$attempt"; \
+	      if ECO_PASS=$$pass $(OPENROAD) eco/b_stepping_route.tcl; then routed=1; break; fi; \
+	    done; \
+	    if [ $$routed = 0 ]; then ECO_PASS=$$pass ECO_ROUTE_ALL=1 $(OPENROAD) eco/b_stepping_route.tcl || exit 1; fi; \
+	  done,,$(ECO_DIR))
 
 # GDS, streamed as the base's
 eco_gds: eco
