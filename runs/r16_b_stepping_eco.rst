@@ -47,15 +47,15 @@ Before and after
      - After the slew pass
      - After the hold pass
    * - Setup WNS at SS / FF
-     - +102.0 ps at SS (repair count's estimate)
+     - +117.7 / +321.4 ps
      - +111.6 / +323.7 ps
      - +111.6 / +323.7 ps
    * - Hold WNS at SS / FF
-     - below 0 (274 instances to repair)
+     - +0.9 / -1.1 ps
      - -0.5 / -8.5 ps
      - +6.4 / -0.6 ps
-   * - Nets over 100 ps
-     - 248
+   * - Nets over 100 ps (pins over it)
+     - 248 (1,187)
      - 19
      - 0
    * - Instances added / resized

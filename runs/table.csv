@@ -14,4 +14,4 @@ r12,5249862,GDS (hold and slew misses after routing),117.2,0.0,-1.5,0,0,7824,157
 r13,5249862,GDS (SIGNOFF PASS),117.7,0.0,3.9,0,0,7824,15764,56,274 (0.36%),r13_post_route_repair.rst
 r14,5249862,GDS (SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r14_merged_flow.rst
 r15,5249862,GDS (clean make signoff; SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r15_clean_closure.rst
-r16,5249862,B-stepping ECO on the r15 layout (hold -0.6 ps at FF; not signed off),111.6,0.0,-0.6,0,0,7824,,,"1,332 changed (1.74%)",r16_b_stepping_eco.rst
+r16,5249862,B-stepping ECO on the r15 layout (hold -0.6 ps at FF; not signed off),111.6,0.0,-0.6,0,0,7824,,,1332 changed (1.74%),r16_b_stepping_eco.rst
