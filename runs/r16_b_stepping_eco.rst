@@ -36,6 +36,8 @@ The project's own ECO check on the result:
 
 Cells that the ECO added (magenta) and resized (black) over the faded A placement.
 
+Each item of the ECO check was seen to fail on a damaged copy of the r16 database, made by a scratch script outside the repository: a macro moved (``macros_fixed: 1 of 16 macros changed ... MISS``), a clock buffer added (``clock_tree_cells: 1 added ... MISS``) and a cell moved by 6 um (``largest_move: 6.00 um ... MISS``).
+
 Before and after
 ----------------
 

@@ -4,35 +4,8 @@
 set change_limit_pct 3.0
 set move_limit_um 5.0
 
-set checks 0
-set misses 0
-proc verdict {name figure limit ok} {
-  global checks misses
-  incr checks
-  if {$ok} {
-    puts "CHECK $name: $figure ($limit) PASS"
-  } else {
-    puts "CHECK $name: $figure ($limit) MISS"
-    incr misses
-  }
-}
-
-proc finish {} {
-  global checks misses
-  if {$misses} {
-    puts "check_eco: $misses of $checks checks MISSED"
-    exit 1
-  }
-  puts "check_eco: all $checks checks PASS"
-  exit 0
-}
-
-# Run a check body, and count a check that stops with an error as a miss.
-proc run_check {name limit body} {
-  if {[catch {uplevel 1 $body} message]} {
-    verdict $name "could not run: [lindex [split $message \n] 0]" $limit 0
-  }
-}
+set check_name check_eco
+source [file join [file dirname [info script]] check_verdicts.tcl]
 
 # Find the databases
 # openroad passes no arguments to a script, so the base comes in BASE_DB
