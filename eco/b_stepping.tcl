@@ -15,21 +15,31 @@ proc report_progress {step} {
 # The first pass repairs slew on the base. The second repairs hold, and
 # any slew left, on the routed and extracted result of the first. A net
 # that a repair splits keeps its old parasitics until it is routed again,
-# which hid hold misses of up to 20 ps when both were repaired at once.
+# which hid hold misses of up to 37 ps when both were repaired at once.
+# The third pass mends the few endpoints that the second pass's new wires
+# took back below 2 ps, so that it touches little else.
 # openroad passes no arguments to a script, so the base comes in ECO_BASE
 # and ECO_BASE_SPEF, and the pass in ECO_PASS.
 foreach name {ECO_BASE ECO_BASE_SPEF} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "$name does not name a file" }
 }
 set pass $::env(ECO_PASS)
-if {$pass eq "slew"} {
-  set input_db [file normalize $::env(ECO_BASE)]
-  set input_spef [file normalize $::env(ECO_BASE_SPEF)]
-} elseif {$pass eq "hold"} {
-  set input_db $build_dir/b_stepping_slew.odb
-  set input_spef $build_dir/b_stepping_slew.spef
-} else {
-  error "ECO_PASS is $pass, not slew or hold"
+switch $pass {
+  slew {
+    set input_db [file normalize $::env(ECO_BASE)]
+    set input_spef [file normalize $::env(ECO_BASE_SPEF)]
+  }
+  hold {
+    set input_db $build_dir/b_stepping_slew.odb
+    set input_spef $build_dir/b_stepping_slew.spef
+    set repair_hold_margin_ps 5
+  }
+  trim {
+    set input_db $build_dir/b_stepping_hold.odb
+    set input_spef $build_dir/b_stepping_hold.spef
+    set repair_hold_margin_ps 2
+  }
+  default { error "ECO_PASS is $pass, not slew, hold or trim" }
 }
 puts "eco: $pass pass on $input_db, output in $build_dir"
 
@@ -47,7 +57,7 @@ report_check_types -max_slew -violators > $build_dir/b_stepping_${pass}.input_sl
 report_progress load
 
 # Note the base's cells
-# Moves and changes are counted from the base in both passes.
+# Moves and changes are counted from the base in every pass.
 set base_cells {}
 set base_database [odb::dbDatabase_create]
 odb::read_db $base_database [file normalize $::env(ECO_BASE)]
@@ -216,10 +226,10 @@ report_progress upsize
 # have no larger size, so each net still over the limit then gets one
 # buffer after its driver, the smallest that brings both nets 10% under the
 # limit, because the buffer's own net has no wires yet. Hold is repaired
-# with the HB delay cells in the second pass, 5 ps over the uncertainty as
-# in the base's post-route repair, because the new wires take some back.
+# with the HB delay cells after the first pass. The second pass aims 5 ps
+# over the uncertainty, as the base's post-route repair does, because the
+# new wires take some hold back.
 set repair_slew_margin_pct 5
-set repair_hold_margin_ps 5
 set buffer_sizes {x2 x3 x4 x6f x8 x12f}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
@@ -252,7 +262,7 @@ proc repair_slew_and_hold {} {
   repair_design -slew_margin $repair_slew_margin_pct -cap_margin 0
   restore_sizes
   buffer_remaining
-  if {$pass eq "hold"} {
+  if {$pass ne "slew"} {
     repair_timing -hold -hold_margin $repair_hold_margin_ps -setup_margin 0
     restore_sizes
   }

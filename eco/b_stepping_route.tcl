@@ -12,9 +12,9 @@ proc report_progress {step} {
 }
 
 # Pick the pass
-# The first pass ends in b_stepping_slew, the second in the B database.
+# The last pass ends in the B database, the others in b_stepping_PASS.
 set pass $::env(ECO_PASS)
-set result [expr {$pass eq "hold" ? "b_stepping" : "b_stepping_$pass"}]
+set result [expr {$pass eq "trim" ? "b_stepping" : "b_stepping_$pass"}]
 load_stage $build_dir/b_stepping_${pass}_placed.odb {SS FF}
 set block [ord::get_db_block]
 
@@ -116,7 +116,7 @@ check_supplies
 # Save before extraction
 # extract_parasitics drops the router's patches.
 save_stage $result
-if {$pass eq "hold"} {
+if {$pass eq "trim"} {
   write_def $build_dir/$result.def
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/$result.v
 }

@@ -14,15 +14,15 @@ ECO_BASE_STAGE := $(if $(filter $(FLOW_DIR)/10_final.odb,$(ECO_BASE)),final)
 
 .PHONY: eco eco_gds eco_check
 
-# Two passes, slew and then hold, each repairing and legalizing, then
-# routing the changed nets. A route that stops on a pin without an access
+# Three passes (slew, hold and a hold trim) each repair and legalize, then
+# route the changed nets. A route that stops on a pin without an access
 # point runs again in a new process with that pin's net added, and the
 # last resort routes the whole block from its guides.
 eco: $(ECO_BASE_STAGE)
 	$(call stage,eco,$(ECO_BASE) $(ECO_BASE_SPEF) $(ECO_SCRIPTS),$(ECO_OUTPUTS), \
 	  export FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) && \
 	  rm -f $(ECO_DIR)/b_stepping.no_access.txt && \
-	  for pass in slew hold; do \
+	  for pass in slew hold trim; do \
 	    echo "eco: $$pass pass" && \
 	    ECO_PASS=$$pass $(OPENROAD) eco/b_stepping.tcl || exit 1; \
 	    routed=0; \

@@ -113,8 +113,9 @@ proc clock_network {block ports} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      dict set reached [$inst getName] $master
-      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} continue
+      set tree [regexp {^(BUF|INV|CKINV|HB|ICG)} $master]
+      dict set reached [$inst getName] [list $master $tree]
+      if {!$tree} continue
       foreach other [$inst getITerms] {
         if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend queue [$other getNet] }
       }
@@ -131,15 +132,16 @@ run_check clock_tree_cells "no cell added to or removed from a clock network" {
   set added [lmap name [dict keys $eco_clock] { if {[dict exists $base_clock $name]} continue; set name }]
   set removed [lmap name [dict keys $base_clock] { if {[dict exists $eco_clock $name]} continue; set name }]
   set resized [lmap name [dict keys $base_clock] {
-    if {![dict exists $eco_clock $name] || [dict get $eco_clock $name] eq [dict get $base_clock $name]} continue
+    if {![dict exists $eco_clock $name] || ![lindex [dict get $base_clock $name] 1]} continue
+    if {[lindex [dict get $eco_clock $name] 0] eq [lindex [dict get $base_clock $name] 0]} continue
     set name
   }]
-  foreach name $added { puts "check_eco: clock cell added: $name ([dict get $eco_clock $name])" }
-  foreach name $removed { puts "check_eco: clock cell removed: $name ([dict get $base_clock $name])" }
+  foreach name $added { puts "check_eco: clock cell added: $name ([lindex [dict get $eco_clock $name] 0])" }
+  foreach name $removed { puts "check_eco: clock cell removed: $name ([lindex [dict get $base_clock $name] 0])" }
   foreach name $resized {
-    puts "check_eco: note: clock cell resized: $name ([dict get $base_clock $name] to [dict get $eco_clock $name])"
+    puts "check_eco: note: clock cell resized: $name ([lindex [dict get $base_clock $name] 0] to [lindex [dict get $eco_clock $name] 0])"
   }
-  verdict clock_tree_cells [format "%d added, %d removed, %d resized, of %d cells reached from %s" \
+  verdict clock_tree_cells [format "%d added, %d removed, %d clock cells resized, of %d cells reached from %s" \
       [llength $added] [llength $removed] [llength $resized] [dict size $base_clock] [join $ports {, }]] \
     "no cell added to or removed from a clock network" [expr {![llength $added] && ![llength $removed]}]
 }

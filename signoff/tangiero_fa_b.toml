@@ -26,10 +26,14 @@ odb = "$eco.odb"
 def = "$eco.def"
 gds = "$eco.gds"
 
+# Clock gates may be upsized. At 100 ps of transition the net from a
+# gate to its first clock buffer reaches 126 ps at SS on the base, and no
+# clock buffer may be added to split it.
 [frozen]
 start = "$base.odb"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the B stepping is a timing ECO on the routed A-stepping database"
+except = ["*_gate.u_icg"]
+reason = "the B stepping is a timing ECO on the routed A-stepping database; clock gates are upsized where their output nets miss the 100 ps transition limit, since no clock cell may be added"
 
 # Clock-domain crossings
 [[crossing]]
