@@ -1,15 +1,7 @@
 # B-stepping timing ECO
 
 source [file join [file dirname [info script]] .. flow load.tcl]
-
-set eco_start [clock seconds]
-proc report_progress {step} {
-  set channel [open /proc/self/status]
-  regexp {VmHWM:\s+([0-9]+) kB} [read $channel] -> peak
-  close $channel
-  puts [format "eco: %s done at %d s, peak memory %.1f GB" $step \
-    [expr {[clock seconds] - $::eco_start}] [expr {$peak / 1048576.0}]]
-}
+source [file join [file dirname [info script]] progress.tcl]
 
 # Pick the pass and its input
 # The first pass repairs slew on the base. The second repairs hold, and

@@ -4,7 +4,7 @@ ECO_DIR ?= build/eco
 ECO_BASE ?= $(FLOW_DIR)/10_final.odb
 ECO_BASE_SPEF ?= $(basename $(ECO_BASE)).spef
 ECO_FLOORPLAN ?= $(FLOW_DIR)/2_floorplan.odb
-ECO_SCRIPTS := eco/b_stepping.tcl eco/b_stepping_route.tcl eco/b_stepping.sdc $(FLOW_SCRIPTS) $(CONSTRAINTS)
+ECO_SCRIPTS := eco/b_stepping.tcl eco/b_stepping_route.tcl eco/progress.tcl eco/b_stepping.sdc $(FLOW_SCRIPTS) $(CONSTRAINTS)
 ECO_ROUTE_ATTEMPTS ?= 5
 ECO_OUTPUTS := $(addprefix $(ECO_DIR)/b_stepping.,odb def v spef)
 
