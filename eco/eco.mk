@@ -42,11 +42,17 @@ eco_gds: eco
 	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_DIR)/b_stepping.gds \
 	    -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(ECO_DIR))
 
-# ECO limits against the base, then the targets on the B database
+# ECO limits against the base, the B figures in each sign-off mode's SDC
+# list, then the targets on the B database
+B_CONFIG := signoff/tangiero_fa_b.toml
+B_MODE_SDC = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open('$(B_CONFIG)', 'rb')); \
+	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[1])))" $(1))
 eco_check: eco
 	@status=0; \
 	BASE_DB=$(ECO_BASE) ECO_DB=$(ECO_DIR)/b_stepping.odb \
 	  openroad -no_init -threads 2 -exit scripts/check_eco.tcl || status=1; \
+	$(foreach mode,func shift,ECO_DB=$(ECO_DIR)/b_stepping.odb B_MODE=$(mode) B_SDC="$(call B_MODE_SDC,$(mode))" CHECK_WORK=$(ECO_DIR) \
+	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;) \
 	PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
 	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status
