@@ -214,17 +214,24 @@ drc_draws:
 	exit $$status
 
 # Whole sign-off of both levels
-# The base goes to GDS and is signed off with the own scripts first, so
-# that its verdict stands whatever the ECO does. The B stepping's ECO then
-# runs on the base to GDS and gets the same. Each level's views are
-# written before its sign-off, which holds the committed abstract and
-# models equal to them. Every step runs, and the target fails if any of
-# them failed. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv, and
+# The base goes to GDS first. Its sign-off and own scripts (signoff_a)
+# then run beside the B stepping's ECO, which works on the same routed
+# base to its own GDS and gets the same (signoff_b), so that the base's
+# verdict stands whatever the ECO does. Each level's views are written
+# before its sign-off, which holds the committed abstract and models
+# equal to them. Every step runs, and the target fails if any of them
+# failed. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv, and
 # --release for the release bars. SIGNOFF_LEVELS=tangiero_fa leaves the
 # B stepping out.
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b
+SIGNOFF_BRANCHES := signoff_a $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),signoff_b)
+.PHONY: signoff_a signoff_b
 signoff: gds
+	@$(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),,echo "signoff: the B stepping is left out by SIGNOFF_LEVELS";) \
+	$(MAKE) --no-print-directory -k -j2 -Oline $(SIGNOFF_BRANCHES)
+
+signoff_a: gds
 	@status=0; \
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa || status=1; \
 	signoff run signoff/tangiero_fa.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa $(SIGNOFF_ARGS) || status=1; \
@@ -234,15 +241,17 @@ signoff: gds
 	$(MAKE) --no-print-directory four_state || status=1; \
 	$(MAKE) --no-print-directory four_state_netlist || status=1; \
 	$(MAKE) --no-print-directory lock_saturation || status=1; \
-	if [ -z "$(filter tangiero_fa_b,$(SIGNOFF_LEVELS))" ]; then \
-	  echo "signoff: the B stepping is left out by SIGNOFF_LEVELS"; \
-	elif $(MAKE) --no-print-directory eco_gds; then \
-	  $(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_b || status=1; \
-	  signoff run signoff/tangiero_fa_b.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa_b $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory eco_check || status=1; \
-	  $(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb || status=1; \
-	  $(MAKE) --no-print-directory scan_shift TARGETS_DB=$(ECO_DIR)/b_stepping.odb SCAN_WORK=build/targets/scan_shift_b || status=1; \
-	else \
-	  echo "signoff: the ECO failed, so the B stepping is not signed off"; status=1; \
-	fi; \
+	if [ $$status = 0 ]; then echo "signoff: tangiero_fa and its own scripts passed"; else echo "signoff: tangiero_fa FAILED"; fi; \
+	exit $$status
+
+# The ECO's failure leaves the B stepping unsigned (eco_gds fails this
+# target before its recipe runs)
+signoff_b: eco_gds
+	@status=0; \
+	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_b || status=1; \
+	signoff run signoff/tangiero_fa_b.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa_b $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco_check || status=1; \
+	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb || status=1; \
+	$(MAKE) --no-print-directory scan_shift TARGETS_DB=$(ECO_DIR)/b_stepping.odb SCAN_WORK=build/targets/scan_shift_b || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: tangiero_fa_b and its own scripts passed"; else echo "signoff: tangiero_fa_b FAILED"; fi; \
 	exit $$status

@@ -89,3 +89,21 @@ reason = "the flow swaps every flop for a scan flop and stitches sixteen chains 
 figure = "eco_changed_cells_pct"
 value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 3
+
+# Hand-off views, committed by make views_committed and held equal to
+# what make views writes from the ECO's database
+[[rebuilt]]
+committed = "views/tangiero_fa_b.lef"
+built = "build/views/tangiero_fa_b/tangiero_fa_b.lef"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_b_SS.lib"
+built = "build/views/tangiero_fa_b/tangiero_fa_b_SS.lib"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_b_TT.lib"
+built = "build/views/tangiero_fa_b/tangiero_fa_b_TT.lib"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_b_FF.lib"
+built = "build/views/tangiero_fa_b/tangiero_fa_b_FF.lib"
