@@ -3,7 +3,7 @@ Tangiero-FA integration notes
 
 Tangiero-FA is delivered to the chip as one flat hard macro (``tangiero_fa``) in ASAP7, with sixteen ``fakeram7_128x64`` SRAMs inside and two clocks, ``clk`` for the core at 1.125 GHz and ``hclk`` for the AHB-Lite slave at 500 MHz. You place it as a block with its own clock trees and power grid, and you time it at the top from a Liberty model or, in a flat or hierarchical analysis, from its netlist, parasitics and constraints. The ports, registers and behaviour are described in the Tangiero-FA interface guide.
 
-The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations).
+The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations). The B stepping passed its own sign-off in run r17, with the worst setup slack +111.6 ps at SS and the worst hold slack +2.9 ps at FF under its 10 ps of hold uncertainty.
 
 Views
 -----
@@ -32,7 +32,33 @@ Views
    * - ``readback.txt``
      - Pin counts and example arcs read back from the views
 
-The B stepping's views are written the same way into ``build/views/tangiero_fa_b``, with ``tangiero_fa_b`` in place of ``tangiero_fa`` in every file name, from the ECO's database, parasitics and GDS (``build/eco/b_stepping.*``). The B revision has the same ports, pins, outline, macros and clock tree, so its abstract has the same pins and obstructions as the A revision's, and you can swap one revision for the other without changing the top. Its SDC files carry the B figures (10 ps of hold uncertainty, a 100 ps transition limit), and its models carry the delays of the ECO's cells and wires. The B revision is not signed off yet, and its views are not yet committed.
+The B stepping's views are written the same way into ``build/views/tangiero_fa_b``, with ``tangiero_fa_b`` in place of ``tangiero_fa`` in every file name, from the ECO's database, parasitics and GDS (``build/eco/b_stepping.*``), and ``views/`` holds its abstract and models beside the A stepping's.
+
+The two revisions have the same ports, pins, outline, macros, supply pins and clock tree topology. Their abstracts differ only in the cell name, so you can swap one revision for the other without changing the top's floorplan or routing. They differ in these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - A stepping (``tangiero_fa``)
+     - B stepping (``tangiero_fa_b``)
+   * - Hold uncertainty in the SDC files
+     - 5 ps
+     - 10 ps
+   * - Transition limit in the SDC files
+     - 150 ps
+     - 100 ps
+   * - Netlist, SPEF, GDS
+     - The routed A database
+     - 1,123 more cells and 213 resized cells, seven of them clock gates, with the changed nets routed again
+   * - Clock to ``sb_valid`` at 5 fF, SS / TT / FF
+     - 416.7 / 321.4 / 270.8 ps
+     - 414.3 / 319.5 / 269.1 ps
+   * - ``rx_data[0]`` hold at SS / TT / FF
+     - 117.1 / 119.7 / 123.8 ps
+     - 114.7 / 117.7 / 122.1 ps
+
+The figures of the two lower rows are the read-back of each model in ``readback.txt`` (run r17). Time the top once with each revision's models, because the ECO changed cells on port paths and the clock gates' drive.
 
 Building the views
 ------------------

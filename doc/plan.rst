@@ -321,6 +321,41 @@ B stepping
 
 The B stepping carries a longer lifetime rating at a higher junction temperature. It keeps the RTL, the outline, the pins, the macros and the clock tree of the A stepping and differs only in its timing figures: hold uncertainty rises from 5 to 10 ps at SS and FF in both modes, and the maximum transition falls from 150 to 100 ps on every net, SRAM pins included. Setup stays at 25 ps of uncertainty at SS, and every other figure of the A stepping applies unchanged. The B constraints are the A constraints followed by ``eco/b_stepping.sdc``.
 
-The B stepping is made by a timing ECO on the routed A database (``make eco``). At most 3% of the A database's instances may be added or resized, no cell may move more than 5 um, and no clock buffer may be added, although one may be resized. The ECO first upsizes the drivers of nets over the transition limit, buffers the nets that upsizing cannot bring under it, repairs hold with HB delay cells, and legalizes only the new and resized cells. It then routes the changed nets beside the kept wires.
+The B stepping is made by a timing ECO on the routed A database (``make eco``). At most 3% of the A database's instances may be added or resized, no cell may move more than 5 um, and no clock buffer may be added, although one may be resized. The ECO runs in three passes, each on the routed and extracted result of the one before:
 
-The A stepping was repaired with margins between the two sets of figures, so that the ECO stays small: a hold margin of 3 ps after the clock tree and 5 ps after routing, and a transition target of 120 ps (20% under the limit). With those margins, a repair count on the A database (run r13, the same layout as r15) gives 274 instances (253 added, 21 resized, 0.36%) for the B figures, none moved more than 5 um. The B stepping is not yet signed off.
+- The slew pass upsizes the drivers of nets over the transition limit, clock gates and clock buffers included, and buffers the nets that upsizing cannot bring 5% under it.
+- The hold pass repairs hold with HB delay cells to 5 ps over the uncertainty, as the A stepping's post-route repair does.
+- The trim pass mends the few endpoints that the hold pass's new wires took back below 2 ps.
+
+Each pass legalizes only its new and resized cells, with every other instance locked, and a resized cell may move at most 3 um across and 2 um up or down. It then removes the wires of the nets whose pins changed or moved and routes those nets beside the kept wires. Where the router stops on a pin without an access point (DRT-1231) on a net that the ECO did not touch, that net's wires are removed too and the route runs again in a new process. The hold and slew repairs must run in separate passes, because a net that a repair splits keeps its old parasitics until it is routed again, which hid hold misses of up to 37 ps when both were repaired at once.
+
+The A stepping was repaired with margins between the two sets of figures, so that the ECO stays small: a hold margin of 3 ps after the clock tree and 5 ps after routing, and a transition target of 120 ps (20% under the limit). With those margins, a repair count on the A database gives 274 instances (253 added, 21 resized, 0.36%) for the B figures, none moved more than 5 um. The ECO itself changes more, because it repairs with margins after routing while the count repairs to zero margin on estimated wires.
+
+.. list-table:: ECO result (run r17)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Instances added
+     - 1,123
+     - 
+   * - Instances resized
+     - 213, seven of them clock gates (ICGx1 to ICGx2)
+     - 
+   * - Share of the A database's 76,557 instances
+     - 1.75%
+     - 3%
+   * - Largest move of an A cell
+     - 3.19 um
+     - 5 um
+   * - Nets rerouted in the three passes
+     - 1,313, 1,257 and 9
+     - 
+   * - Clock cells added or removed
+     - 0
+     - 0
+
+Seven clock gates are upsized, because their output nets reach 126 ps at SS under the 100 ps limit and no clock buffer may be added to split them. The B sign-off's ``[frozen]`` table keeps the clock tree with those gates as its one exception, and ``make eco_check`` confirms that no cell joined or left any clock network. After the ECO the latest clock arrival at SS is 341.6 ps and the skew 67.7 ps, against 344.3 ps and 72.2 ps for the A stepping (run r17).
+
+The sign-off configuration of the B stepping includes the locked limits file, which sets the A stepping's hold uncertainty and transition limit, and a configuration cannot set those keys again. The B figures therefore live only in ``eco/b_stepping.sdc``, which each of the B sign-off's modes reads after the A constraints, so that the command times the B stepping with them. ``make eco_check`` reads each mode's constraints back and fails if any clock has less than 10 ps of hold uncertainty or the design-wide transition limit is over 100 ps.

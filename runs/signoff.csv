@@ -17,3 +17,22 @@ tangiero_fa,synth_cells,61247
 tangiero_fa,throughput_gbps,575.993
 tangiero_fa,timed_endpoints,41279
 tangiero_fa,wire_length_um,385764
+tangiero_fa_b,bench_output_latency_cycles,180
+tangiero_fa_b,bench_sideband_latency_cycles,9
+tangiero_fa_b,bench_words_per_cycle,1
+tangiero_fa_b,cell_area_um2,9959.89
+tangiero_fa_b,core_area_um2,28355.3
+tangiero_fa_b,die_area_um2,29917.1
+tangiero_fa_b,eco_changed_cells_pct,1.86506
+tangiero_fa_b,excepted_endpoints,368
+tangiero_fa_b,exceptions,22
+tangiero_fa_b,hold_slack_ns,0.002942
+tangiero_fa_b,max_delays_ns,0.8
+tangiero_fa_b,output_latency_spread_cycles,0
+tangiero_fa_b,period_ns,0.8889
+tangiero_fa_b,power_mw,131.185
+tangiero_fa_b,setup_slack_ns,0.111633
+tangiero_fa_b,synth_cells,61247
+tangiero_fa_b,throughput_gbps,575.993
+tangiero_fa_b,timed_endpoints,41279
+tangiero_fa_b,wire_length_um,386976

@@ -15,3 +15,4 @@ r13,5249862,GDS (SIGNOFF PASS),117.7,0.0,3.9,0,0,7824,15764,56,274 (0.36%),r13_p
 r14,5249862,GDS (SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r14_merged_flow.rst
 r15,5249862,GDS (clean make signoff; SIGNOFF PASS; same DEF as r13),117.7,0.0,3.9,0,0,7824,15764,56,,r15_clean_closure.rst
 r16,5249862,B-stepping ECO on the r15 layout (hold -0.6 ps at FF; not signed off),111.6,0.0,-0.6,0,0,7824,,,1332 changed (1.74%),r16_b_stepping_eco.rst
+r17,5249862,B-stepping ECO to GDS on a rebuilt base (SIGNOFF PASS at both levels),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%),r17_b_stepping_signoff.rst
