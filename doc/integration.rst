@@ -63,7 +63,7 @@ The figures of the two lower rows are the read-back of each model in ``readback.
 Building the views
 ------------------
 
-``make views`` depends on the ``gds`` target, so it brings the flow up to date first and then writes the views from ``build/flow/10_final.odb``, ``10_final.spef`` and ``final.gds``. It takes about five minutes once the flow is current. A view is written again only when the content or the path of its inputs has changed, and each step keeps its log beside the views.
+``make views`` depends on the ``gds`` and ``eco_gds`` targets, so it brings the flow and the ECO up to date first and then writes the A views from ``build/flow/10_final.odb``, ``10_final.spef`` and ``final.gds``, and the B views from ``build/eco/b_stepping.odb``, ``b_stepping.spef`` and ``b_stepping.gds``. Those two routed databases are the ones delivered with the views. Writing the views takes about five minutes for each revision once the flow is current. A view is written again only when the content or the path of its inputs has changed, and each step keeps its log beside the views.
 
 You can take the views from another routed database by naming it, for example ``make views VIEWS_DB=path/10_final.odb VIEWS_SPEF=path/10_final.spef VIEWS_GDS=path/final.gds``. The flow is then left alone. A single view is built with ``make view_lef``, ``view_netlist``, ``view_liberty``, ``view_sdc``, ``view_spef`` or ``view_gds``.
 
