@@ -220,16 +220,22 @@ drc_draws:
 # verdict stands whatever the ECO does. Each level's views are written
 # before its sign-off, which holds the committed abstract and models
 # equal to them. Every step runs, and the target fails if any of them
-# failed. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv, and
-# --release for the release bars. SIGNOFF_LEVELS=tangiero_fa leaves the
-# B stepping out.
+# failed. Give SIGNOFF_ARGS=--record to renew runs/signoff.csv, or
+# --release for the release bars. The command refuses the two together,
+# because a release compares its figures with the committed record, so
+# the target stops at once on that pair. SIGNOFF_LEVELS=tangiero_fa
+# leaves the B stepping out.
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b
-SIGNOFF_BRANCHES := signoff_a $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),signoff_b)
-.PHONY: signoff_a signoff_b
-signoff: gds
+SIGNOFF_BRANCHES := signoff_a $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),signoff_b checks_b)
+.PHONY: signoff_a signoff_b checks_b
+signoff:
+	@if [ -n "$(filter --record,$(SIGNOFF_ARGS))" ] && [ -n "$(filter --release,$(SIGNOFF_ARGS))" ]; then \
+	  echo "signoff: give --record or --release, not both"; exit 1; \
+	fi
+	@$(MAKE) --no-print-directory gds
 	@$(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),,echo "signoff: the B stepping is left out by SIGNOFF_LEVELS";) \
-	$(MAKE) --no-print-directory -k -j2 -Oline $(SIGNOFF_BRANCHES)
+	$(MAKE) --no-print-directory -k -j3 -Oline $(SIGNOFF_BRANCHES)
 
 signoff_a: gds
 	@status=0; \
@@ -250,8 +256,14 @@ signoff_b: eco_gds
 	@status=0; \
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_b || status=1; \
 	signoff run signoff/tangiero_fa_b.toml -j $(FLOW_THREADS) --out build/signoff/tangiero_fa_b $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status = 0 ]; then echo "signoff: tangiero_fa_b passed"; else echo "signoff: tangiero_fa_b FAILED"; fi; \
+	exit $$status
+
+# The B stepping's own scripts run beside its sign-off
+checks_b: eco_gds
+	@status=0; \
 	$(MAKE) --no-print-directory eco_check || status=1; \
-	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb || status=1; \
+	$(MAKE) --no-print-directory check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(FLOW_DIR)/2_floorplan.odb FLOW_THREADS=2 || status=1; \
 	$(MAKE) --no-print-directory scan_shift TARGETS_DB=$(ECO_DIR)/b_stepping.odb SCAN_WORK=build/targets/scan_shift_b || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: tangiero_fa_b and its own scripts passed"; else echo "signoff: tangiero_fa_b FAILED"; fi; \
+	if [ $$status = 0 ]; then echo "signoff: the own scripts of tangiero_fa_b passed"; else echo "signoff: an own script of tangiero_fa_b FAILED"; fi; \
 	exit $$status
