@@ -58,7 +58,7 @@ The two revisions have the same ports, pins, outline, macros, supply pins and cl
      - 117.1 / 119.7 / 123.8 ps
      - 114.7 / 117.7 / 122.1 ps
 
-The figures of the two lower rows are the read-back of each model in ``readback.txt`` (run r17). Time the top once with each revision's models, because the ECO changed cells on port paths and the clock gates' drive.
+The figures of the two lower rows are the read-back of each model in ``readback.txt`` (run r17). Time the top once with each revision's models, because their arcs differ.
 
 Building the views
 ------------------
