@@ -233,6 +233,46 @@ With ``FORCE`` off, the same run passes both on the unmutated netlist of
 the mutants check and with mutant 99 applied, which confirms that only a
 forced mapping shows the mutant. To see the run fail again, run the
 mutants check and repeat ``mutants/runs/99.log.cmd`` from its output
-folder. The testbench's own checks of the new word a and of the start
-word have not been seen to fail, because the model's word-by-word check
-fails first.
+folder.
+
+Probes of the testbench's own forced-slip checks
+------------------------------------------------
+
+The testbench's two own checks in ``+test=forced_slip`` (the new word a
+is the missed word; delivery begins at a + 58) compare the model's
+segments with the stimulus, not the design's output, which the model
+checks word by word. They were probed on copies of the RTL, testbench
+and model built with Verilator 5.046 (``verilator --binary --timing``,
+the ``tests/icg_cell.sv`` clock-gate model and ``sim/``), with the edits
+below, and run with ``+test=forced_slip`` at the default seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Edit to the copy
+     - Result
+   * - Mutant 99, model's output check silenced
+     - ``tap_valid`` dropped from ``stop_hit`` in ``fa_buffer_ctrl``; the
+       model's ``fail`` on an unexpected output word changed to a display
+     - BENCH PASS, with 464 displayed output mismatches: the two own checks
+       do not see the mutant, the model's word check alone does
+   * - Model follows the start rule
+     - The model's skip of a sub-frame that begins on the missed word
+       removed; the bench's stop at 10 errors raised to 100,000
+     - BENCH FAIL: the start-word check fails in all eight cases
+       (``delivery after the forced slip starts at word 379, sub-frame word
+       379``)
+   * - Model's word a one word late
+     - ``word_a = i`` for every lane in the model's lock unit; the stop at 10
+       errors raised as above
+     - BENCH FAIL: the word-a check fails in all eight cases (``sub-frame
+       word 380 after the slip, the missed word is 379``), beside the
+       start-word check
+
+With the bench's stop at 10 errors in place, the model's word check ends
+the second and third probes before the testbench's own checks run, which
+is why they were not seen to fail in the mutants check. The two own checks
+are therefore checks of the model and the stimulus; a fault in the design
+that shifts the start is caught by the model's word check (mutant 99).
+
