@@ -204,12 +204,15 @@ scan_shift:
 # Further draws of the sign-off's DRC windows on the final GDS
 # The DRC deck checks a sample of the die's windows. Each seed draws
 # another sample, which adds to the evidence of the whole run.
+# DRC_LEVEL=tangiero_fa_b draws on the B stepping's GDS.
+# scripts/drc_windows.py counts the distinct windows over the draws.
 DRC_SEEDS ?= 2 3
+DRC_LEVEL ?= tangiero_fa
 .PHONY: drc_draws
 drc_draws:
 	@status=0; \
 	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/tangiero_fa.toml -j $(FLOW_THREADS) --only drc --seed $$seed --out build/signoff/drc_seed_$$seed || status=1; \
+	  signoff run signoff/$(DRC_LEVEL).toml -j $(FLOW_THREADS) --only drc --seed $$seed --out build/signoff/drc_$(DRC_LEVEL)_seed_$$seed || status=1; \
 	done; \
 	exit $$status
 
