@@ -3,7 +3,7 @@ Tangiero-FA integration notes
 
 Tangiero-FA is delivered to the chip as one flat hard macro (``tangiero_fa``) in ASAP7, with sixteen ``fakeram7_128x64`` SRAMs inside and two clocks, ``clk`` for the core at 1.125 GHz and ``hclk`` for the AHB-Lite slave at 500 MHz. You place it as a block with its own clock trees and power grid, and you time it at the top from a Liberty model or, in a flat or hierarchical analysis, from its netlist, parasitics and constraints. The ports, registers and behaviour are described in the Tangiero-FA interface guide.
 
-The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations). The B stepping passed its own sign-off in run r17, with the worst setup slack +111.6 ps at SS and the worst hold slack +2.9 ps at FF under its 10 ps of hold uncertainty.
+The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations). The B stepping passed its own sign-off in run r17, with the worst setup slack +111.6 ps at SS and the worst hold slack +2.9 ps at FF under its 10 ps of hold uncertainty. Release 1.0 is commit a88b073: in run r19, one clean ``make signoff`` with the release bars from a fresh clone of it, both levels passed their sign-off with the same figures, layouts and views as r15 and r17, and every own script passed.
 
 Views
 -----
