@@ -10,8 +10,10 @@ Usage: $PYTHON_EXE scripts/drc_windows.py --windows 325 DRC_FOLDER...
 The grid is the factorization of the window count whose cells are closest to
 square on the die. A clip's cell is the cell that holds the centres of most of
 its shapes (the die boundary left out); the halo round the window and wires
-that run out of it hold the rest. A clip without such a majority, a folder without clips, or a
-grid that does not fit the die stops the script with an error.
+that run out of it hold the rest. A clip without such a majority, a folder
+without clips, or two clips of one folder in the same cell stop the script
+with an error. The grid itself is inferred and not checked against the
+command's own windows.
 """
 
 import argparse
