@@ -18,3 +18,4 @@ r16,5249862,B-stepping ECO on the r15 layout (hold -0.6 ps at FF; not signed off
 r17,5249862,B-stepping ECO to GDS on a rebuilt base (SIGNOFF PASS at both levels),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%),r17_b_stepping_signoff.rst
 r18,5249862,clean make signoff to GDS at both levels (own scripts pass; both sign-off runs refused --record with --release),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%; same DEF as r17),r18_release_attempt.rst
 r19,5249862,clean make signoff --release to GDS at both levels from a88b073 (SIGNOFF PASS at both; release 1.0; same DEFs as r17),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%; same DEF as r17),r19_release.rst
+r17_drc,5249862,DRC seeds 2 and 3 on both levels' r17 GDS (all pass; 141 of 325 windows for A and 142 for B over three draws),,,,,0,,,,,r17_drc_draws.rst
