@@ -247,6 +247,58 @@ if {[info exists early_gate_limit_ps]} {
   report_clock_arrivals
 }
 
+# Feed the latest ungated leaves one level nearer the root
+# In run r23 the seven registers on one ungated leaf buffer arrived 36.5 ps
+# after the mean at SS, 12 ps after those of any other leaf, and set the
+# insertion delay 1.7 ps over its limit once routed. The leaf sits in the
+# southwest corner, about 100 um from the buffer that feeds it, and that
+# long wire also slowed the feeding buffer's other leaves. A level that
+# sets late_leaf_limit_ps feeds every ungated leaf whose latest register
+# arrives more than that after the mean from the net that feeds its
+# feeding buffer, one tree level nearer the root. Run r25's trials on the
+# tree of r23's placement gave this 354.4 ps latest and 28.9 ps skew at the
+# stage's estimate, against 370.8 and 45.3 ps, where taking the leaf buffer
+# out gave 379.9 ps, and moving it beside its feeding buffer 396.1 ps.
+proc leaf_driver {iterm} {
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { return [$candidate getInst] }
+  }
+  return ""
+}
+if {[info exists late_leaf_limit_ps]} {
+  lassign [gate_arrivals] mean_arrival by_gate
+  set by_leaf {}
+  foreach pin [all_registers -clock_pins -edge_triggered -clock [get_clocks core_clk]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [string match *INF* $arrival]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[gate_of_pin $iterm] ne ""} continue
+    set leaf [leaf_driver $iterm]
+    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+    dict lappend by_leaf [$leaf getName] $arrival
+  }
+  set moved 0
+  dict for {name list} $by_leaf {
+    set latest [tcl::mathfunc::max {*}$list]
+    if {$latest - $mean_arrival <= $late_leaf_limit_ps} continue
+    set pin [[$block findInst $name] findITerm A]
+    set feeder [leaf_driver $pin]
+    if {$feeder eq "" || ![regexp {^BUF} [[$feeder getMaster] getName]]} {
+      puts [format "late leaf %s: %.1f ps after the mean, kept, it is not fed by a buffer" $name [expr {$latest - $mean_arrival}]]
+      continue
+    }
+    set upper [[$feeder findITerm A] getNet]
+    $pin disconnect
+    $pin connect $upper
+    incr moved
+    puts [format "late leaf %s: %d registers up to %.1f ps, %.1f ps after the mean, now fed from %s" \
+      $name [llength $list] $latest [expr {$latest - $mean_arrival}] [$upper getName]]
+  }
+  puts "late leaves: $moved fed one level nearer the root"
+  estimate_parasitics -placement
+  report_clock_arrivals
+}
+
 # Repair against the tree
 repair_design -slew_margin $slew_margin_pct -cap_margin 0
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
