@@ -36,3 +36,21 @@ tangiero_fa_b,synth_cells,61247
 tangiero_fa_b,throughput_gbps,575.993
 tangiero_fa_b,timed_endpoints,41279
 tangiero_fa_b,wire_length_um,386976
+tangiero_fa_fast,bench_output_latency_cycles,180
+tangiero_fa_fast,bench_sideband_latency_cycles,9
+tangiero_fa_fast,bench_words_per_cycle,1
+tangiero_fa_fast,cell_area_um2,9752.36
+tangiero_fa_fast,core_area_um2,28355.3
+tangiero_fa_fast,die_area_um2,29917.1
+tangiero_fa_fast,excepted_endpoints,368
+tangiero_fa_fast,exceptions,22
+tangiero_fa_fast,hold_slack_ns,0.002309
+tangiero_fa_fast,max_delays_ns,0.7143
+tangiero_fa_fast,output_latency_spread_cycles,0
+tangiero_fa_fast,period_ns,0.7143
+tangiero_fa_fast,power_mw,162.497
+tangiero_fa_fast,setup_slack_ns,0.010062
+tangiero_fa_fast,synth_cells,61247
+tangiero_fa_fast,throughput_gbps,716.786
+tangiero_fa_fast,timed_endpoints,41279
+tangiero_fa_fast,wire_length_um,380350
