@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
-Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. The speed grade has not been built or run yet, so rows DR-19 to DR-23 name the checks and runs that must cover them and give no result.
+Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. Rows DR-19 to DR-23 are covered by run r26, the grade's third build, whose sign-off passed with every own script (``runs/r26_fast_signed_off.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -108,24 +108,24 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - The speed grade serves a DSP whose clock rises with its symbol rate. Delivery from sub-frame a needs the 117 valid words after word a within 155 cycles, which is 75.5% valid cycles. A 1.4 GHz clock on a 480 Gb/s line gives 67% valid cycles, lock is sampled near T_a + 184, and delivery starts at a + 58.
      - medium
      - The specification states the line of the grade (83% of the cycles, about 595 Gb/s at 716.8 Gb/s) and the least line that keeps the start rule (541 Gb/s). A slower line on a 1.4 GHz clock is outside the grade.
-     - ``workload`` (full rate) and ``patterns`` (five in six, random 80%, T_e2 - T_a of 155 and 156 cycles) at the period of the grade, and the start rule in the specification (1.4 GHz speed grade). Not run yet.
+     - ``workload`` (full rate) and ``patterns`` (five in six, random 80%, T_e2 - T_a of 155 and 156 cycles) at the period of the grade, and the start rule in the specification (1.4 GHz speed grade). Run r26: all 16 bench runs passed at 714.3 ps, with 716.8 Gb/s at one word a cycle.
    * - DR-20
      - The bounds on the crossings and on ``rst_n``, 800 ps in the A stepping, were justified as within one core period, which 800 ps is not at 714.3 ps. The crossing argument counts edges at 888.9 ps, and at 714.3 ps the status count of nine quiet ``clk`` edges (load at C10) is too short for a late acknowledge when the count starts at the edge after the one that dropped request.
      - low
      - A bound of 714.3 ps in the grade, with the bound a value of the mode (800 ps for the released levels). The crossing argument is derived again at 714.3 ps, and every step holds for the core reset of at least six edges that the specification allows. The RTL is unchanged.
-     - The sign-off of the grade (``sdc`` and ``constrained`` checks), the crossing argument in the specification (1.4 GHz speed grade), and ``resets`` (the shortest core reset while locked among them) and ``config`` at the period of the grade. Not run yet.
+     - The sign-off of the grade (``sdc`` and ``constrained`` checks), the crossing argument in the specification (1.4 GHz speed grade), and ``resets`` (the shortest core reset while locked among them) and ``config`` at the period of the grade. Run r26: ``sdc``, ``constrained`` and ``crossings`` passed with every bound at 714.3 ps, and ``resets`` and ``config`` passed at 714.3 ps on the RTL and on both netlists.
    * - DR-21
      - The size ceiling of 1.5 times the planned 100,000 cells lets a synthesis at the shorter period grow far past the 61,247 cells of the A stepping without a failing check.
      - low
      - The ceiling is not changed. The run record of the grade gives its synthesized cells and area against the 61,247 cells and 7,824 um2 of the A stepping.
-     - The run record of the grade. Not run yet.
+     - The run records of the grade. Runs r20 and r26: synthesis at 714.3 ps gave 61,247 cells and 7,823.9 um2, the A stepping's netlist.
    * - DR-22
      - The sign-off holds every port register within 35.7 ps of the mean clock arrival at 714.3 ps, against 44.4 ps at 888.9 ps. The tree of the A stepping clocked them from -33.5 to +25.8 ps (run r15), 2.2 ps inside the window of the grade, and the tree is built again for the grade.
      - medium
      - The specification states the window as a clock budget of the 1,038 port registers, within 35.7 ps of the mean arrival at SS, TT and FF.
-     - The sign-off of the grade, ``clocks`` check at every corner. Not run yet.
+     - The sign-off of the grade, ``clocks`` check at every corner. Run r20 failed it (46.7 ps at SS); run r26 passed it, with the worst port register 12.8, 14.4 and 16.2 ps from the mean at SS, TT and FF.
    * - DR-23
      - The floorplan check holds the utilization to 48 +- 0.5%. The A netlist fills 47.97%, so a synthesis that grows by more than about 150 um2 fails CI, although the grade inherits the outline and does not derive it from its netlist.
      - low
      - The floorplan check of the grade reports the utilization in the inherited outline instead of holding it.
-     - The floorplan check of the grade. Not run yet.
+     - The floorplan check of the grade. Run r26: 47.97% reported in the inherited outline, and the outline, pins, SRAM placement and grid equal to the A stepping's.

@@ -5,7 +5,7 @@ Tangiero-FA is delivered to the chip as one flat hard macro (``tangiero_fa``) in
 
 The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations). The B stepping passed its own sign-off in run r17, with the worst setup slack +111.6 ps at SS and the worst hold slack +2.9 ps at FF under its 10 ps of hold uncertainty. Release 1.0 is commit a88b073: in run r19, one clean ``make signoff`` with the release bars from a fresh clone of it, both levels passed their sign-off with the same figures, layouts and views as r15 and r17, and every own script passed.
 
-A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built from the same RTL, with the same cycle counts, at a core clock of 714.3 ps. It serves a DSP whose clock rises with its symbol rate, so the line keeps the share of valid cycles that the specification gives at 1.125 GHz, 83%. At 1.4 GHz the block takes 716.8 Gb/s at one word a cycle. Delivery from the sub-frame in which the alignment word was first seen needs at least 75.5% valid cycles (Tangiero-FA specification, section Buffer and delivery), which at 1.4 GHz is a line of about 541 Gb/s. On a slower line the block delivers from the next sub-frame. A 1.4 GHz clock on a 480 Gb/s line gives 67% valid cycles and is therefore outside the grade. The grade is not part of release 1.0.
+A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built from the same RTL, with the same cycle counts, at a core clock of 714.3 ps. It serves a DSP whose clock rises with its symbol rate, so the line keeps the share of valid cycles that the specification gives at 1.125 GHz, 83%. At 1.4 GHz the block takes 716.8 Gb/s at one word a cycle. Delivery from the sub-frame in which the alignment word was first seen needs at least 75.5% valid cycles (Tangiero-FA specification, section Buffer and delivery), which at 1.4 GHz is a line of about 541 Gb/s. On a slower line the block delivers from the next sub-frame. A 1.4 GHz clock on a 480 Gb/s line gives 67% valid cycles and is therefore outside the grade. The grade is not part of release 1.0. It passed its sign-off in run r26, with the worst setup slack +10.1 ps at SS and the worst hold slack +2.3 ps at FF.
 
 Views
 -----
@@ -62,10 +62,39 @@ The two revisions have the same ports, pins, outline, macros, supply pins and cl
 
 The figures of the two lower rows are the read-back of each model in ``readback.txt`` (run r17). Time the top once with each revision's models, because their arcs differ.
 
+The 1.4 GHz grade's views are written the same way into ``build/views/tangiero_fa_fast``, with ``tangiero_fa_fast`` in every file name, from the grade's own routed database, parasitics and GDS (``build/fast/10_final.*`` and ``build/fast/final.gds``), and ``views/`` holds its abstract and models beside the steppings'. Its abstract is byte for byte the A stepping's but for the comment that names the level, because the grade keeps the A stepping's outline, pins, SRAM placement and grid. Everything inside the outline was built again from synthesis at 714.3 ps: placement, clock tree and routing are the grade's own, so its netlist, SPEF and GDS are not an edit of the A stepping's. The grade differs from the A stepping in these ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - A stepping (``tangiero_fa``)
+     - 1.4 GHz grade (``tangiero_fa_fast``)
+   * - ``core_clk`` period in the SDC files (``func``)
+     - 888.9 ps
+     - 714.3 ps
+   * - Bound of the crossings and of ``rst_n`` in the SDC files
+     - 800 ps
+     - 714.3 ps
+   * - Port budgets in the SDC files
+     - ``rx_*`` 355 ps, ``dec_*`` 400 ps, ``sb_*`` 445 ps, AHB 1.0 ns; 267 ps at ports without an interface budget
+     - The same in ps; 215 ps at ports without an interface budget
+   * - Netlist, SPEF, GDS
+     - The routed A database, 71,633 cells (taps and fill aside, by the target check)
+     - The grade's routed database, 70,579 cells (counted the same way, r26), with its own placement, clock tree and routing
+   * - Clock to ``sb_valid`` at 5 fF, SS / TT / FF
+     - 416.7 / 321.4 / 270.8 ps
+     - 423.5 / 325.6 / 273.9 ps
+   * - ``rx_data[0]`` hold at SS / TT / FF
+     - 117.1 / 119.7 / 123.8 ps
+     - 118.6 / 119.3 / 122.5 ps
+
+The grade's figures are the read-back of its models in ``readback.txt`` (run r26). The input and output arcs keep the shape of the A stepping's, because the port budgets in ps are the same, and the grade's clock tree adds a few ps to the outputs. Time a top at 1.4 GHz with the grade's models only: the A stepping's models describe a block that was closed at 888.9 ps and do not show whether its inner paths meet 714.3 ps.
+
 Building the views
 ------------------
 
-``make views`` depends on the ``gds`` and ``eco_gds`` targets, so it brings the flow and the ECO up to date first and then writes the A views from ``build/flow/10_final.odb``, ``10_final.spef`` and ``final.gds``, and the B views from ``build/eco/b_stepping.odb``, ``b_stepping.spef`` and ``b_stepping.gds``. Those two routed databases are the ones delivered with the views. Writing the views takes about five minutes for each revision once the flow is current. A view is written again only when the content or the path of its inputs has changed, and each step keeps its log beside the views.
+``make views`` depends on the ``gds`` and ``eco_gds`` targets of both levels' flows, so it brings the flows and the ECO up to date first and then writes the A views from ``build/flow/10_final.odb``, ``10_final.spef`` and ``final.gds``, the B views from ``build/eco/b_stepping.odb``, ``b_stepping.spef`` and ``b_stepping.gds``, and the grade's views from ``build/fast/10_final.odb``, ``10_final.spef`` and ``final.gds``. Those three routed databases are the ones delivered with the views. ``make view_level VIEWS_LEVEL=tangiero_fa_fast LEVEL=tangiero_fa_fast`` writes the grade's views alone. Writing the views takes about five minutes for each revision once the flow is current. A view is written again only when the content or the path of its inputs has changed, and each step keeps its log beside the views.
 
 You can take the views from another routed database by naming it, for example ``make views VIEWS_DB=path/10_final.odb VIEWS_SPEF=path/10_final.spef VIEWS_GDS=path/final.gds``. The flow is then left alone. A single view is built with ``make view_lef``, ``view_netlist``, ``view_liberty``, ``view_sdc``, ``view_spef`` or ``view_gds``.
 
@@ -107,7 +136,7 @@ The platform's extraction rules hold one corner, so the one SPEF serves all thre
    * - ``func``
      - 0
      - 0
-     - ``core_clk`` 888.9 ps on ``clk``, ``fabric_clk`` 2 ns on ``hclk``
+     - ``core_clk`` 888.9 ps on ``clk`` (714.3 ps in the 1.4 GHz grade), ``fabric_clk`` 2 ns on ``hclk``
    * - ``shift``
      - 1
      - 1
@@ -165,7 +194,7 @@ Signal pins sit on the die edge. They are on M5 on the north and south edges and
 Power
 -----
 
-The sign-off measures power at TT in the functional mode on the bench's workload run (1,363.7 ns with ``clk`` at 888.9 ps and ``hclk`` at 2 ns), from the routed netlist and parasitics and the simulated activity of every pin. The simulation has no cell delays, so glitch power is not counted. Run r19 gave these figures:
+The sign-off measures power at TT in the functional mode on the bench's workload run (1,363.7 ns with ``clk`` at 888.9 ps and ``hclk`` at 2 ns; 1,101.7 ns with ``clk`` at 714.3 ps for the 1.4 GHz grade), from the routed netlist and parasitics and the simulated activity of every pin. The simulation has no cell delays, so glitch power is not counted. Run r19 gave the figures of the two steppings and run r26 those of the grade:
 
 .. list-table::
    :header-rows: 1
@@ -173,28 +202,37 @@ The sign-off measures power at TT in the functional mode on the bench's workload
    * - Part
      - A stepping
      - B stepping
+     - 1.4 GHz grade
    * - Total
      - 131.0 mW
      - 131.2 mW
+     - 162.5 mW
    * - SRAMs, sixteen ``fakeram7_128x64`` (an estimate)
      - 74.9 mW
      - 74.9 mW
+     - 92.7 mW
    * - Clock (cells whose output carries a clock)
      - 17.8 mW
      - 17.8 mW
+     - 22.4 mW
    * - Sequential (registers)
      - 16.2 mW
      - 16.2 mW
+     - 20.2 mW
    * - Combinational (all other cells)
      - 22.1 mW
      - 22.3 mW
+     - 27.2 mW
    * - Internal, switching and leakage, before the SRAM addition below
      - 83.6, 21.2 and 2.2 mW
      - 83.7, 21.3 and 2.2 mW
+     - 104.1, 26.2 and 2.2 mW
 
 The SRAM figure is an estimate, because ``fakeram7_128x64`` has a typical Liberty view only. Each SRAM is counted with about 4.68 mW. Its Liberty view gives 3.18 mW of that at the workload's activity, nearly all of it internal power and 0.13 mW leakage. The other 1.5 mW is the specification's figure per SRAM, which the locked limits set as ``macro_mw`` in their ``[power]`` table and which the sign-off adds to every instance of the macro. Over the sixteen SRAMs this makes 50.9 mW from Liberty and 24.0 mW added. The internal, switching and leakage figures are summed before the addition, so they come to 107.0 mW (107.2 mW for the B stepping) and not to the total. Of the 2.2 mW of leakage, 2.06 mW is the SRAMs'.
 
-The static IR-drop check takes the power of each instance from the same count. The grid was therefore checked with the whole 131 mW, about 4.68 mW per SRAM, and not with 1.5 mW per SRAM alone. A smaller load cannot raise the drop, so this check also covers the specification's case of 1.5 mW per SRAM. With each supply held at its 22 pin shapes on M9, run r19 gave these worst drops against the limit of 3%:
+In the 1.4 GHz grade each SRAM is counted with about 5.80 mW: 3.92 mW from its Liberty view at the workload's activity at 1.4 GHz, and the 1.87 mW that the grade's limits add (the specification's 1.5 mW scaled with the clock). Over the sixteen SRAMs this makes 62.8 mW from Liberty and 29.9 mW added. The dynamic power of the rest rises with the clock, by about 25%, as the ratio of the periods gives.
+
+The static IR-drop check takes the power of each instance from the same count. The grid was therefore checked with the whole 131 mW, about 4.68 mW per SRAM, and not with 1.5 mW per SRAM alone. A smaller load cannot raise the drop, so this check also covers the specification's case of 1.5 mW per SRAM. The grade's grid, which is the A stepping's, was checked the same way with its 162.5 mW, about 5.80 mW per SRAM, which covers the grade's 1.87 mW per SRAM. With each supply held at its 22 pin shapes on M9, runs r19 and r26 gave these worst drops against the limit of 3%:
 
 .. list-table::
    :header-rows: 1
@@ -202,12 +240,15 @@ The static IR-drop check takes the power of each instance from the same count. T
    * - Rail
      - A stepping
      - B stepping
+     - 1.4 GHz grade
    * - ``VDD``
      - 1.61% (11.3 mV)
      - 1.59% (11.1 mV)
+     - 2.38% (16.7 mV)
    * - ``VSS``
      - 1.92% (13.4 mV)
      - 1.92% (13.5 mV)
+     - 2.35% (16.5 mV)
 
 Scan test
 ---------
@@ -228,4 +269,4 @@ Limitations
 
 The SRAM is ``fakeram7_128x64``, which has an abstract and a typical timing view only. The block's sign-off derates it by 10% and reads the same view at every corner, so any figure that rests on an SRAM path is an estimate. The SRAM has no layout either, so it is an empty cell in the GDS, and DRC and LVS of the block cannot be complete until a real macro replaces it. In run r13 the sign-off's DRC deck ran on 65 of the die's 325 windows, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Two more draws on the r17 GDS of each level brought the windows checked to 141 of 325 on the A stepping and 142 on the B stepping, all without a marker in a judged rule (``runs/r17_drc_draws.rst``). The other windows have not been checked.
 
-The worst hold slack at FF is small: +3.9 ps on the A stepping (at an SRAM data pin) and +2.9 ps on the B stepping under its 10 ps of uncertainty (a scan path between two crossbar flops). Both figures come from the block timed alone, with the SDC's boundary conditions. A flat or hierarchical analysis at the top drives ``clk`` and ``hclk`` from your clock trees with other slews, and no such analysis of the block inside a top has been run here, so how far the block's inner hold figures move there is not known. Check hold inside the block at FF in that analysis.
+The worst hold slack at FF is small: +3.9 ps on the A stepping (at an SRAM data pin), +2.9 ps on the B stepping under its 10 ps of uncertainty (a scan path between two crossbar flops) and +2.3 ps on the 1.4 GHz grade (a scan path between a lane buffer register and a crossbar register). Both figures come from the block timed alone, with the SDC's boundary conditions. A flat or hierarchical analysis at the top drives ``clk`` and ``hclk`` from your clock trees with other slews, and no such analysis of the block inside a top has been run here, so how far the block's inner hold figures move there is not known. Check hold inside the block at FF in that analysis.

@@ -378,7 +378,7 @@ The grade differs from the A stepping in its period and in the figures that foll
 - static IR drop within 3% per rail,
 - a sideband report within 10 cycles, and an output latency that is constant and at most 190 cycles.
 
-Because the RTL is unchanged, every cycle count in this specification holds in the grade, and only its length in ns changes. The grade has not been built or run yet, so this section gives no measured figure of it.
+Because the RTL is unchanged, every cycle count in this specification holds in the grade, and only its length in ns changes. Measured figures of the grade are given under Results of the grade.
 
 Differences from the A stepping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,3 +534,29 @@ Size and utilization
 The netlist of the grade is synthesized for 714.3 ps, and mapping for the shorter period can add cells and area. The only limit on the cell count is the ceiling of the sign-off, 1.5 times the planned 100,000 cells (buffers and ties aside), so a synthesis at 714.3 ps can grow far past the size of the A stepping before any check fails. The ceiling is kept. The run record of the grade gives its synthesized cell count and standard-cell area against the 61,247 cells and 7,824 um2 of the A stepping, so that growth shows.
 
 The outline was derived from 7,824 um2 of standard cells at 48% utilization, and the grade inherits it. The floorplan check of the A stepping holds the utilization at the floorplan to 48 +- 0.5% of the 28,355 um2 core, and the A netlist fills 47.97%. A netlist that grows by more than about 150 um2, or shrinks by more than about 134 um2, would fail that check, although the outline of the grade is not derived from its netlist. The floorplan check of the grade therefore reports the utilization in the inherited outline and does not hold it to 48%. Whether the netlist fits the outline is judged by placement, routing and the layout checks of the sign-off.
+
+Implementation plan
+~~~~~~~~~~~~~~~~~~~
+
+The released A layout, timed with the clock at 714.3 ps, misses setup by 56.9 ps on 191 endpoints, all in the search slices: from the input registers (``u_input/in_data``) through the fan-out of the sign bits (about 190 ps) into the XOR and compare logic of a slice. No port path is among the worst. The plan takes each lever in the order in which it can be judged, and judges it at placement or global route.
+
+- Synthesis. ABC maps for 714.3 ps in place of 888.9 ps. Its script maps for delay at its own depth, so a shorter period may give the same netlist, in which case synthesis is no lever and closure rests on placement and repair.
+- Threshold voltage. As in the A stepping, synthesis maps to LVT and RVT cells, flops and clock buffers take the first flavour, and SLVT is barred in synthesis, so that only timing repair and the clock tree add it. The A stepping uses 2.16% SLVT against a cap of 25%, which leaves timing repair room for the shorter period. No share is planned in advance; the run record gives the share that repair took.
+- Sign-bit fan-out and input registers. Placement is timing-driven at 714.3 ps, and repair after placement, after the tree and at global route buffers the sign bits for the new period. An own fan-out tree for the sign bits, and a region for the input registers against the slices, are kept in reserve for the case that repair leaves the slice paths short at placement.
+- Density. The search band keeps the A stepping's target density of 0.60, because the grade has the same netlist and outline.
+- Clock tree. The tree must hold the 1,038 port registers within 35.7 ps of the mean arrival (Port registers), the latest sink within 350 ps and the skew within 80 ps at SS. The tree builder joins each clock gate's clock pin to the tree at the depth that its own small subtree leaves, so gated groups arrive early. The grade's settings therefore (1) put SLVT buffers ahead of the clock pin of every gate whose registers arrive more than 10 ps before the mean, one buffer a round, (2) feed each SRAM's clock buffer one tree level nearer the root, because the SRAM pins, each a load of 25 fF, were the latest sinks, and (3) remove the buffer of an ungated leaf whose registers arrive more than 30 ps after the mean, joining its flops to the net that fed it. All three are settings of the grade alone, and the A stepping's tree is built as before.
+- Hold. The faster cells that setup repair may use shorten hold paths at FF. Hold repair runs with the delay cells free, as in the A stepping, and the hold-buffer share (under 10% of cell area) and the SRAM data-pin hold (an estimate from the typical-only SRAM view) are read in every run.
+
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Run r26 built the grade from synthesis to GDS and gave SIGNOFF PASS with every own script passing. Its figures at SS unless named:
+
+- Synthesis at 714.3 ps gave the A stepping's netlist (61,247 cells, 7,823.9 um2), so synthesis was no lever on this RTL.
+- Setup +10.1 ps (TT +122.7, FF +181.9), on an input port path whose hold cells fill its 334 ps budget. The search-slice paths closed by placement at the new period and by repair, with no own fan-out tree and no region for the input registers.
+- Hold +8.3 ps (TT +4.2, FF +2.3). Hold buffers 3.56% of cell area. SLVT 2.53% of cells, all of it from timing repair and the clock tree.
+- Clock tree: latest sink 349.0 ps against 350, skew 43.6 ps against 80, port registers from -13.9 to +12.1 ps about the mean against the window of 35.7 ps. The early-gate step (six rounds, 87 buffers), the SRAM clock buffers one level up and one late leaf fed one level up made those figures; runs r20, r23 and r25 show each step's effect.
+- Power at TT on the workload 162.5 mW, of it 92.7 mW in the SRAMs (an estimate); static IR drop 2.38% on the worst rail with 1.87 mW per SRAM added.
+- Throughput 716.8 Gb/s on the bench at 714.3 ps, sideband latency 9 cycles, output latency 180 cycles.
+
+The insertion delay has 1.0 ps to spare and the FF hold 2.3 ps, so a change to the grade's tree or hold repair should be judged against both.
