@@ -544,7 +544,7 @@ The released A layout, timed with the clock at 714.3 ps, misses setup by 56.9 ps
 - Threshold voltage. As in the A stepping, synthesis maps to LVT and RVT cells, flops and clock buffers take the first flavour, and SLVT is barred in synthesis, so that only timing repair and the clock tree add it. The A stepping uses 2.16% SLVT against a cap of 25%, which leaves timing repair room for the shorter period. No share is planned in advance; the run record gives the share that repair took.
 - Sign-bit fan-out and input registers. Placement is timing-driven at 714.3 ps, and repair after placement, after the tree and at global route buffers the sign bits for the new period. An own fan-out tree for the sign bits, and a region for the input registers against the slices, are kept in reserve for the case that repair leaves the slice paths short at placement.
 - Density. The search band keeps the A stepping's target density of 0.60, because the grade has the same netlist and outline.
-- Clock tree. The tree must hold the 1,038 port registers within 35.7 ps of the mean arrival (Port registers), the latest sink within 350 ps and the skew within 80 ps at SS. The tree builder joins each clock gate's clock pin to the tree at the depth that its own small subtree leaves, so gated groups arrive early. The grade's settings therefore (1) put SLVT buffers ahead of the clock pin of every gate whose registers arrive more than 10 ps before the mean, one buffer a round, (2) feed each SRAM's clock buffer one tree level nearer the root, because the SRAM pins, each a load of 25 fF, were the latest sinks, and (3) remove the buffer of an ungated leaf whose registers arrive more than 30 ps after the mean, joining its flops to the net that fed it. All three are settings of the grade alone, and the A stepping's tree is built as before.
+- Clock tree. The tree must hold the 1,038 port registers within 35.7 ps of the mean arrival (Port registers), the latest sink within 350 ps and the skew within 80 ps at SS. The tree builder joins each clock gate's clock pin to the tree at the depth that its own small subtree leaves, so gated groups arrive early. The grade's settings therefore (1) put SLVT buffers ahead of the clock pin of every gate whose registers arrive more than 10 ps before the mean, one buffer a round, (2) feed each SRAM's clock buffer one tree level nearer the root, because the SRAM pins, each a load of 25 fF, were the latest sinks, and (3) feed every ungated leaf buffer whose registers arrive more than 30 ps after the mean from one tree level nearer the root. Taking such a leaf buffer out and joining its flops to the net that fed it was tried first and made the latest sink later (run r25). All three are settings of the grade alone, and the A stepping's tree is built as before.
 - Hold. The faster cells that setup repair may use shorten hold paths at FF. Hold repair runs with the delay cells free, as in the A stepping, and the hold-buffer share (under 10% of cell area) and the SRAM data-pin hold (an estimate from the typical-only SRAM view) are read in every run.
 
 Results of the grade
