@@ -120,4 +120,18 @@ The grade's SRAM figure is 5.80 mW per SRAM: 3.92 mW from the typical-only Liber
 
 The grade needed fewer hold buffers than the A stepping, because its tree puts the gated groups within 10 ps of the mean (the early-gate step), and the FF hold figure (+2.3 ps) is the smallest of the three levels. It rests on the block timed alone.
 
-Not run on r26: further DRC draws (the deck ran on 65 of 325 windows, as in every run). The release run r27 repeats every check from a fresh clone.
+Further DRC draws
+-----------------
+
+``make drc_draws DRC_LEVEL=tangiero_fa_fast FLOW_THREADS=1`` ran the drc group twice more on r26's GDS, with seeds 2 and 3, beside the release run r27. Both passed with no marker in a judged rule, and ``scripts/drc_windows.py`` counted the windows over the three draws:
+
+.. code-block:: text
+
+   PASS  drc  3 of 3 items passed, 2166 s   (seed 2; 23087 markers in 17 rules that stock blocks break too, not judged)
+   PASS  drc  3 of 3 items passed, 2229 s   (seed 3; 23070 markers in 17 rules, not judged)
+   drc_windows: build/signoff/tangiero_fa_fast/drc: 65 windows, 65 not in an earlier folder
+   drc_windows: build/signoff/drc_tangiero_fa_fast_seed_2/drc: 65 windows, 47 not in an earlier folder
+   drc_windows: build/signoff/drc_tangiero_fa_fast_seed_3/drc: 65 windows, 30 not in an earlier folder
+   drc_windows: 142 distinct windows of 325 over 3 draws
+
+The other 183 windows have not been checked. The release run r27 repeats every check from a fresh clone.

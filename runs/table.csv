@@ -31,3 +31,4 @@ r23,tangiero_fa_fast,5249862,GDS; sign-off timing group passes (clocks included)
 r24,tangiero_fa,5249862,clock tree rebuilt with the flow of afedea9 (same 7_cts.odb as r22; later stages and the B stepping kept),,,,,,7824,15764,56,,r22_released_levels_rebuilt.rst
 r25,tangiero_fa_fast,5249862,clock tree only on the r23 placement rebuilt (trials on the latest leaf: fed one level nearer the root gave 354.4 ps latest and 28.9 ps skew at the estimate; taking it out 379.9 ps),,,,,not routed,7824,,,,r25_late_leaf_trials.rst
 r26,tangiero_fa_fast,5249862,GDS; SIGNOFF PASS with --record; own scripts pass; insertion 349.0 ps (target check),10.1,0.0,2.3,0,0,7824,15674,55,,r26_fast_signed_off.rst
+r26_drc,tangiero_fa_fast,5249862,DRC seeds 2 and 3 on the r26 GDS (both pass; 142 of 325 windows over three draws),,,,,0,,,,,r26_fast_signed_off.rst
