@@ -5,7 +5,7 @@ Tangiero-FA is delivered to the chip as one flat hard macro (``tangiero_fa``) in
 
 The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b4496), in both modes at SS, TT and FF, and again in run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816 that gave the same layout. In both runs the worst setup slack is +117.7 ps at SS and the worst hold slack +3.9 ps at FF. The hold figure is an estimate, because its path ends at an SRAM data pin whose hold time comes from the typical view (see Limitations). The B stepping passed its own sign-off in run r17, with the worst setup slack +111.6 ps at SS and the worst hold slack +2.9 ps at FF under its 10 ps of hold uncertainty. Release 1.0 is commit a88b073: in run r19, one clean ``make signoff`` with the release bars from a fresh clone of it, both levels passed their sign-off with the same figures, layouts and views as r15 and r17, and every own script passed.
 
-A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built from the same RTL, with the same cycle counts, at a core clock of 714.3 ps. It serves a DSP whose clock rises with its symbol rate, so the line keeps the share of valid cycles that the specification gives at 1.125 GHz, 83%. At 1.4 GHz the block takes 716.8 Gb/s at one word a cycle. Delivery from the sub-frame in which the alignment word was first seen needs at least 75.5% valid cycles (Tangiero-FA specification, section Buffer and delivery), which at 1.4 GHz is a line of about 541 Gb/s. On a slower line the block delivers from the next sub-frame. A 1.4 GHz clock on a 480 Gb/s line gives 67% valid cycles and is therefore outside the grade. The grade is not part of release 1.0. It passed its sign-off in run r26, with the worst setup slack +10.1 ps at SS and the worst hold slack +2.3 ps at FF.
+A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built from the same RTL, with the same cycle counts, at a core clock of 714.3 ps. It serves a DSP whose clock rises with its symbol rate, so the line keeps the share of valid cycles that the specification gives at 1.125 GHz, 83%. At 1.4 GHz the block takes 716.8 Gb/s at one word a cycle. Delivery from the sub-frame in which the alignment word was first seen needs at least 75.5% valid cycles (Tangiero-FA specification, section Buffer and delivery), which at 1.4 GHz is a line of about 541 Gb/s. On a slower line the block delivers from the next sub-frame. A 1.4 GHz clock on a 480 Gb/s line gives 67% valid cycles and is therefore outside the grade. The grade is not part of release 1.0. It passed its sign-off in run r26, with the worst setup slack +10.1 ps at SS and the worst hold slack +2.3 ps at FF. Release 1.1 is commit de8650a: in run r27, one clean ``make signoff`` with the release bars from a fresh clone of it, all three levels passed their sign-off and every own script, the A and B steppings with the layouts and views of release 1.0 and the grade with those of r26.
 
 Views
 -----

@@ -550,7 +550,7 @@ The released A layout, timed with the clock at 714.3 ps, misses setup by 56.9 ps
 Results of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-Run r26 built the grade from synthesis to GDS and gave SIGNOFF PASS with every own script passing. Its figures at SS unless named:
+Run r26 built the grade from synthesis to GDS and gave SIGNOFF PASS with every own script passing, and the release run r27 rebuilt it from a fresh clone with the same DEF and figures. Its figures at SS unless named:
 
 - Synthesis at 714.3 ps gave the A stepping's netlist (61,247 cells, 7,823.9 um2), so synthesis was no lever on this RTL.
 - Setup +10.1 ps (TT +122.7, FF +181.9), on an input port path whose hold cells fill its 334 ps budget. The search-slice paths closed by placement at the new period and by repair, with no own fan-out tree and no region for the input registers.

@@ -32,3 +32,6 @@ r24,tangiero_fa,5249862,clock tree rebuilt with the flow of afedea9 (same 7_cts.
 r25,tangiero_fa_fast,5249862,clock tree only on the r23 placement rebuilt (trials on the latest leaf: fed one level nearer the root gave 354.4 ps latest and 28.9 ps skew at the estimate; taking it out 379.9 ps),,,,,not routed,7824,,,,r25_late_leaf_trials.rst
 r26,tangiero_fa_fast,5249862,GDS; SIGNOFF PASS with --record; own scripts pass; insertion 349.0 ps (target check),10.1,0.0,2.3,0,0,7824,15674,55,,r26_fast_signed_off.rst
 r26_drc,tangiero_fa_fast,5249862,DRC seeds 2 and 3 on the r26 GDS (both pass; 142 of 325 windows over three draws),,,,,0,,,,,r26_fast_signed_off.rst
+r27,tangiero_fa,5249862,clean make signoff --release to GDS from de8650a on three levels (SIGNOFF PASS; release 1.1; same DEF as r19),117.7,0.0,3.9,0,0,7824,15764,56,,r27_release_1_1.rst
+r27,tangiero_fa_b,5249862,ECO to GDS in the same clean make signoff --release (SIGNOFF PASS; release 1.1; same DEF as r19),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%; same DEF as r19),r27_release_1_1.rst
+r27,tangiero_fa_fast,5249862,GDS in the same clean make signoff --release (SIGNOFF PASS; release 1.1; same DEF as r26),10.1,0.0,2.3,0,0,7824,15674,55,,r27_release_1_1.rst
