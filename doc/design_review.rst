@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
-Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. Rows DR-19 to DR-23 are covered by run r26, the grade's third build, whose sign-off passed with every own script (``runs/r26_fast_signed_off.rst``).
+Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. Rows DR-19 to DR-23 are covered by run r26, the grade's third build, whose sign-off passed with every own script (``runs/r26_fast_signed_off.rst``), and again by the release run r27, which gave the same DEF and figures.
 
 .. list-table::
    :header-rows: 1

@@ -553,7 +553,7 @@ Results of the grade
 Run r26 built the grade from synthesis to GDS and gave SIGNOFF PASS with every own script passing, and the release run r27 rebuilt it from a fresh clone with the same DEF and figures. Its figures at SS unless named:
 
 - Synthesis at 714.3 ps gave the A stepping's netlist (61,247 cells, 7,823.9 um2), so synthesis was no lever on this RTL.
-- Setup +10.1 ps (TT +122.7, FF +181.9), on an input port path whose hold cells fill its 334 ps budget. The search-slice paths closed by placement at the new period and by repair, with no own fan-out tree and no region for the input registers.
+- Setup +10.1 ps (TT +122.7, FF +181.9), on an input port path whose two hold cells take most of its 334 ps budget. The search-slice paths closed by placement at the new period and by repair, with no own fan-out tree and no region for the input registers.
 - Hold +8.3 ps (TT +4.2, FF +2.3). Hold buffers 3.56% of cell area. SLVT 2.53% of cells, all of it from timing repair and the clock tree.
 - Clock tree: latest sink 349.0 ps against 350, skew 43.6 ps against 80, port registers from -13.9 to +12.1 ps about the mean against the window of 35.7 ps. The early-gate step (six rounds, 87 buffers), the SRAM clock buffers one level up and one late leaf fed one level up made those figures; runs r20, r23 and r25 show each step's effect.
 - Power at TT on the workload 162.5 mW, of it 92.7 mW in the SRAMs (an estimate); static IR drop 2.38% on the worst rail with 1.87 mW per SRAM added.

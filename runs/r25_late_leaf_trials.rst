@@ -1,7 +1,7 @@
 Clock-tree trials on the grade's latest leaf (r25)
 ==================================================
 
-Run r23 missed the insertion limit of 350 ps at SS by 1.7 ps, at the seven registers of one ungated leaf buffer, ``clkbuf_leaf_243_clk_trunk_regs``. Run r25 rebuilt the grade from synthesis to placement on a new development build (the netlist, placement and tree came out as r23's: 9,237 core registers, latest 370.8 ps and mean 336.0 ps at the tree stage's estimate after the early-gate step) and tried changes to that leaf on the tree stage's database, each in its own OpenROAD session, read at the stage's estimate (placement parasitics, clock wires on M5). Nothing was routed.
+Run r23 missed the insertion limit of 350 ps at SS by 1.7 ps, at the seven registers of one ungated leaf buffer, ``clkbuf_leaf_243_clk_trunk_regs``. Run r25 rebuilt the grade from synthesis to placement on a new development build (9,237 core registers, latest 370.8 ps and mean 336.0 ps at the tree stage's estimate after the early-gate step, with the same latest leaf as r23, 36.6 ps after the mean against r23's 36.5 ps; r23's databases were not on this machine, so they were not compared file by file) and tried changes to that leaf on the tree stage's database, each in its own OpenROAD session, read at the stage's estimate (placement parasitics, clock wires on M5). Nothing was routed.
 
 The leaf and its registers
 --------------------------

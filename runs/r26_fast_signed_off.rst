@@ -23,7 +23,7 @@ The record's figures went into ``runs/signoff.csv``.
 Through the flow
 ----------------
 
-Synthesis at 714.3 ps gave the A stepping's netlist again (61,247 cells, 7,823.9 um2; the text equals the A stepping's but for source-path attributes). The placement and the tree up to the late-leaf step equal r23's. The flow's own reports at SS:
+Synthesis at 714.3 ps gave the A stepping's netlist again (61,247 cells, 7,823.9 um2; the text equals the A stepping's but for source-path attributes). Up to the late-leaf step the tree gave r25's figures (latest 370.8 ps, mean 336.0 ps at the stage's estimate); r23's databases were not on this machine, so r26 was not compared with them file by file. The flow's own reports at SS:
 
 .. code-block:: text
 
