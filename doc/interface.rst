@@ -217,9 +217,79 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
      - 0
      - Sub-frames missed while locked, the miss that ends lock included, saturating
 
-``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames. The counters are cleared by a core reset only.
+``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames. The counters are cleared by a core reset, and in the C stepping also by ``COMMAND.clear_counts``.
 
 ``STATUS.image_pending`` is 1 from a write to any RW register, or from the end of either reset, until the transfer that carries the new image has been acknowledged by the core. Poll it to know when a setting has taken effect. While the core is in reset it reads 0 with the other fields, and it reads 1 from the end of the core reset until the image has landed.
+
+Register map 2.0 (C stepping)
+-----------------------------
+
+The C stepping (``tangiero_fa_c``) implements register map 2.0. It is map 1.0 with a new identifier and one write-only register, so a driver written for 1.0 runs unchanged on it. The A stepping, the B stepping and the 1.4 GHz grade implement map 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Map 1.0 (A, B, grade)
+     - Map 2.0 (C)
+   * - 0x000
+     - ``ID``
+     - RO, 0x46410100
+     - RO, 0x46410200
+   * - 0x004 to 0x01C
+     - ``CONTROL`` to ``MISS_COUNT``
+     - As above
+     - As above
+   * - 0x020
+     - ``COMMAND``
+     - ERROR response
+     - WO, bit 0 ``clear_counts``, reads 0
+   * - 0x024 and above
+     - 
+     - ERROR response
+     - ERROR response
+
+Writing 1 to ``COMMAND.clear_counts`` restarts ``acquired``, ``lost`` and ``missed`` from zero without a core reset, so lock, the sideband and delivery carry on. Writing 0 does nothing, and a read of ``COMMAND`` returns 0 with an OKAY response. Use it to count lock events over a measurement window.
+
+The request travels to the core with the configuration image, like a register write. The fabric keeps it as a pending bit of the image, which is set by the write and dropped when the bit is copied into the snapshot that the core takes. The counters restart at the first ``clk`` edge after that image lands in the core, and an event counted at that edge counts as the first after the clear, so no event after the clear is lost. No other field of the image or of the core changes.
+
+To read counters that start from the clear:
+
+1. Write 1 to ``COMMAND``.
+2. Poll ``STATUS`` until ``image_pending`` reads 0. The counters in the core have restarted by then.
+3. Wait at least 20 ``hclk`` cycles more before you read ``LOCK_COUNT`` and ``MISS_COUNT``. The status snapshot is renewed at least every 32 ns and reaches the fabric within 8 ns, so a read issued 40 ns or more after the core's clearing edge shows the restarted counters. ``image_pending`` falls at least 4 ns after that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A clear while no transfer is in flight
+     - Carried by the next transfer, which the write starts.
+   * - A clear while a transfer is in flight
+     - If the snapshot in flight was taken before the write, the clear goes with the next transfer, which starts when the one in flight ends.
+   * - A clear written in the cycle in which the snapshot is taken
+     - The write wins. The pending bit stays set and goes with the next transfer.
+   * - Two clears before the first has been copied into a snapshot
+     - One clear.
+   * - A second clear after the first was copied into a snapshot, before ``image_pending`` falls
+     - Two clears. The second goes with the next transfer, so events between the two landings are dropped once more.
+   * - An event counted at the clearing edge
+     - The counter reads 1 afterwards.
+   * - A counter at 65,535 (saturated)
+     - Restarts from 0, or 1 with an event at the clearing edge.
+   * - A clear while locked
+     - ``sb_locked`` stays high, and delivery and the sideband are untouched.
+   * - A clear and a fabric reset
+     - The fabric reset drops a clear that has not been copied into a snapshot. A clear already in a snapshot lands if the core took the transfer before the reset dropped it, and is lost otherwise. A fabric reset alone never clears the counters. Write the clear again after a fabric reset.
+   * - A clear and a core reset
+     - The core reset clears the counters itself. A clear that is still pending lands with the image after the core reset, before the lock unit can lock.
+
+Telling the steppings apart
+---------------------------
+
+Read ``ID``. 0x46410200 is the C stepping, with ``COMMAND``. 0x46410100 is the A stepping, the B stepping or the 1.4 GHz grade, none of which has ``COMMAND``. Software cannot tell these three apart, because the B stepping is a timing revision of the A stepping with the same logic and the grade is the same RTL built for a faster clock. Take the part's grade and stepping from the chip's own identification. Where a driver must detect the command without ``ID``, a write to 0x020 that gets the ERROR response marks map 1.0.
 
 Bus behaviour
 -------------
@@ -230,7 +300,7 @@ These transfers get a two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb
 
 - ``ahb_hsize`` other than 32 bits,
 - an address with bits 1:0 not zero,
-- an address of 0x020 or above.
+- an address of 0x020 or above (0x024 or above in the C stepping).
 
 A write to a read-only register is ignored with an OKAY response.
 

@@ -1,0 +1,86 @@
+# C stepping
+
+# Patched copies
+# The released RTL, bench and model stay as they are. Each C patch is
+# applied to a fresh copy under C_DIR whenever a patch or a released file
+# changes.
+C_DIR := build/c
+C_PATCHES := $(wildcard eco/c_stepping_*.patch)
+C_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
+C_SOURCES_STAMP := $(C_DIR)/sources.stamp
+
+.PHONY: c_sources c_synth
+
+c_sources:
+	@mkdir -p $(C_DIR); \
+	hash=$$(sha256sum $(C_RELEASED) $(C_PATCHES) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(C_SOURCES_STAMP) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "c_sources: inputs unchanged, keeping $(C_DIR)/{rtl,tb,model}"; \
+	else \
+	  rm -rf $(C_DIR)/rtl $(C_DIR)/tb $(C_DIR)/model $(C_SOURCES_STAMP); \
+	  cp -r rtl tb model $(C_DIR)/; \
+	  for patch in $(C_PATCHES); do \
+	    echo "c_sources: applying $$patch"; \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(C_DIR) < $$patch || exit 1; \
+	  done; \
+	  echo $$hash > $(C_SOURCES_STAMP); \
+	fi
+
+# Synthesis of the patched RTL, with the A stepping's settings
+C_ORFS_WORK := $(C_DIR)/orfs
+C_SYNTH_NETLIST := $(C_ORFS_WORK)/results/asap7/tangiero_fa/base/1_2_yosys.v
+C_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(C_ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	VERILOG_FILES="$(addprefix $(CURDIR)/$(C_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))"
+
+c_synth: c_sources
+	$(call stage,c_synth,$(C_SOURCES_STAMP) flow/config.mk constraints/func.sdc,$(C_SYNTH_NETLIST), \
+	  mkdir -p $(C_ORFS_WORK) && cd $(C_ORFS_WORK) && $(C_ORFS_MAKE) clean_synth && $(C_ORFS_MAKE) synth,$(SYNTH_DONT_USE) $(LEVEL_SETTINGS),$(C_DIR))
+
+# Flattened C netlist and the patch cones
+C_ECO_DIR := build/eco_c
+C_PATCH := $(C_ECO_DIR)/c_patch.tcl
+C_CUT_NETS := core_reset fabric_reset
+C_LIBERTY := $(sort $(wildcard $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach flavour,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+.PHONY: c_patch eco_c eco_c_gds
+
+c_patch: c_synth
+	$(call stage,c_patch,$(C_SYNTH_NETLIST) eco/c_patch.py eco/c_registers.txt,$(C_PATCH), \
+	  yosys -q -p "read_liberty -lib $(C_LIBERTY); read_verilog $(C_SYNTH_NETLIST); hierarchy -top tangiero_fa; \
+	    setattr -mod -unset keep_hierarchy *; flatten; write_json $(C_ECO_DIR)/c_flat.json" && \
+	  python3 eco/c_patch.py --json $(C_ECO_DIR)/c_flat.json --registers eco/c_registers.txt \
+	    --cut $(C_CUT_NETS) --out $(C_PATCH),$(C_CUT_NETS),$(C_ECO_DIR))
+
+# Patch, spares and placement on the routed B database, then the route.
+# A route that stops on a pin without an access point runs again in a new
+# process with that pin's net added, and the last resort routes the whole
+# block from its guides.
+C_ECO_SCRIPTS := eco/c_stepping.tcl eco/c_stepping_route.tcl eco/c_spares.tcl eco/progress.tcl eco/b_stepping.sdc \
+	$(FLOW_SCRIPTS) $(CONSTRAINTS)
+C_ECO_OUTPUTS := $(addprefix $(C_ECO_DIR)/c_stepping.,odb def v spef)
+eco_c: eco c_patch
+	$(call stage,eco_c,$(ECO_DIR)/b_stepping.odb $(ECO_DIR)/b_stepping.spef $(C_PATCH) $(C_ECO_SCRIPTS),$(C_ECO_OUTPUTS), \
+	  export FLOW_DIR=$(C_ECO_DIR) ECO_BASE=$(ECO_DIR)/b_stepping.odb ECO_BASE_SPEF=$(ECO_DIR)/b_stepping.spef C_PATCH=$(C_PATCH) && \
+	  rm -f $(C_ECO_DIR)/c_stepping.no_access.txt && \
+	  $(OPENROAD) eco/c_stepping.tcl && \
+	  routed=0; \
+	  for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	    echo "eco_c: route attempt $$attempt"; \
+	    if $(OPENROAD) eco/c_stepping_route.tcl; then routed=1; break; fi; \
+	  done; \
+	  if [ $$routed = 0 ]; then ECO_ROUTE_ALL=1 $(OPENROAD) eco/c_stepping_route.tcl || exit 1; fi,,$(C_ECO_DIR))
+
+# GDS, streamed as the base's
+eco_c_gds: eco_c
+	$(call stage,eco_c_gds,$(C_ECO_DIR)/c_stepping.def,$(C_ECO_DIR)/c_stepping.gds, \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(C_ECO_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(C_ECO_DIR) && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(C_ECO_DIR)/c_stepping.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(C_ECO_DIR)/c_stepping.gds \
+	    -rd tech_file=$(C_ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(C_ECO_DIR))
+
+include eco/c_spares.mk

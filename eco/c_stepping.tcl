@@ -1,0 +1,343 @@
+# C-stepping functional ECO
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] progress.tcl]
+
+# Read the inputs
+# The base is the routed B database. The patch is the Tcl data that
+# eco/c_patch.py wrote from the synthesized C netlist.
+foreach name {ECO_BASE ECO_BASE_SPEF C_PATCH} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "$name does not name a file" }
+}
+puts "eco_c: base $::env(ECO_BASE), output in $build_dir"
+load_stage [file normalize $::env(ECO_BASE)] {SS FF}
+set block [ord::get_db_block]
+set database [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_checked_constraints
+read_sdc $project_dir/eco/b_stepping.sdc
+set_parasitics
+foreach corner $corners { read_spef -corner $corner [file normalize $::env(ECO_BASE_SPEF)] }
+source $::env(C_PATCH)
+report_progress load
+
+# Note the base's cells and the pins of every net
+proc net_terms {net} {
+  set terms [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  lappend terms {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  lsort $terms
+}
+set base_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  dict set base_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+puts "eco_c: [dict size $base_cells] instances in the base, filler aside"
+remove_fillers
+set net_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set net_pins [$net getName] [net_terms $net] }
+}
+global_route -start_incremental
+
+# Index the registers by their RTL name
+# Netlist and database spell hierarchy and brackets differently, and the
+# cell-type suffix after $ can differ where synthesis mapped a register
+# anew, so names are compared without either.
+proc rtl_name {name} {
+  set name [string map {\\ "" / .} $name]
+  lindex [split $name $] 0
+}
+proc sequential {master} { regexp {^(DFF|SDF|ICG|fakeram)} [$master getName] }
+set registers {}
+foreach inst [$block getInsts] {
+  if {[sequential [$inst getMaster]]} { dict lappend registers [rtl_name [$inst getName]] $inst }
+}
+proc find_register {name} {
+  global registers
+  set key [rtl_name $name]
+  if {![dict exists $registers $key]} { return NULL }
+  set matches [dict get $registers $key]
+  if {[llength $matches] != 1} { error "[llength $matches] registers named $key in the base" }
+  return [lindex $matches 0]
+}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+  $iterm getNet
+}
+
+# Mark the old cones
+# Every gate between a changed register's D pin and the registers, ports
+# and cut nets behind it. A leaf is joined where the old cone read it, so
+# that the new gates see the same buffers, hold cells included.
+set old_cone {}
+set old_d_nets {}
+foreach entry $patch_registers {
+  lassign $entry name master d_bit qn_bit
+  set inst [find_register $name]
+  if {$inst eq "NULL"} continue
+  set net [pin_net $inst D]
+  lappend old_d_nets $net
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[sequential [$driver getMaster]] || [dict exists $old_cone [$driver getName]]} continue
+      dict set old_cone [$driver getName] 1
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+      }
+    }
+  }
+}
+puts "eco_c: [dict size $old_cone] gates in the old cones"
+
+# Pick the net that the old cone read, along the leaf's buffers
+# The leaf's net and every net behind buffers and delay cells from it are
+# candidates. The deepest one that an old-cone gate reads wins, else the
+# leaf's own net.
+proc leaf_segment {net} {
+  global old_cone
+  set best $net
+  set best_depth -1
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue current depth]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $old_cone [$load getName]] && $depth > $best_depth} {
+        set best $current
+        set best_depth $depth
+      }
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] [expr {$depth + 1}] }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+# Name a new register as the base names its registers
+proc base_register_name {name} {
+  set parts [split $name .]
+  set path [lindex $parts 0]
+  string cat $path / [string map {[ \\[ ] \\]} [join [lrange $parts 1 end] .]]
+}
+
+# Create the new registers
+# Each is a scan flop of the flavour that synthesis chose, clocked from
+# the leaf of its neighbour in the same register (the bit below), and
+# stitched into that neighbour's chain just ahead of it.
+set new_registers {}
+set bit_nets {}
+set added_nets {}
+foreach entry $patch_registers {
+  lassign $entry name master d_bit qn_bit
+  if {[find_register $name] ne "NULL"} continue
+  if {![regexp {^(.*)\[([0-9]+)\]$} [rtl_name $name] -> bus bit]} { error "new register $name has no neighbour bit" }
+  set neighbour [find_register "$bus\[[expr {$bit - 1}]\]"]
+  if {$neighbour eq "NULL"} { error "new register $name has no neighbour in the base" }
+  regexp {_ASAP7_75t_[A-Z]+$} $master flavour
+  set inst [odb::dbInst_create $block [$database findMaster SDFHx1$flavour] [base_register_name $name]]
+  foreach pin {CLK SE} { [$inst findITerm $pin] connect [pin_net $neighbour $pin] }
+
+  # Check the chain neighbours
+  # Neither side of the new hop may be a synchronizer's first stage.
+  set chain_net [pin_net $neighbour SI]
+  set previous [lmap iterm [$chain_net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+  foreach other [concat $previous [list [$neighbour getName]]] {
+    if {[string match *stage1* $other]} { error "$name would sit beside the synchronizer stage $other" }
+  }
+  [$inst findITerm SI] connect $chain_net
+  set qn_net [odb::dbNet_create $block "eco_c_net_$qn_bit"]
+  dict set added_nets [$qn_net getName] 1
+  [$inst findITerm QN] connect $qn_net
+  [$neighbour findITerm SI] disconnect
+  [$neighbour findITerm SI] connect $qn_net
+  dict set bit_nets $qn_bit $qn_net
+  dict set new_registers $name $inst
+  $inst setLocation {*}[$neighbour getLocation]
+  $inst setPlacementStatus PLACED
+  puts "eco_c: new register [$inst getName] on [[pin_net $neighbour CLK] getName], ahead of [$neighbour getName] in its chain"
+}
+
+# Resolve the leaves
+foreach entry $patch_leaves {
+  lassign $entry bit kind reference pin
+  switch $kind {
+    register {
+      if {[dict exists $new_registers $reference]} continue
+      set inst [find_register $reference]
+      if {$inst eq "NULL"} { error "leaf register $reference is not in the base" }
+      set net [pin_net $inst $pin]
+    }
+    port {
+      set bterm [$block findBTerm $reference]
+      if {$bterm eq "NULL"} { error "leaf port $reference is not in the base" }
+      set net [$bterm getNet]
+    }
+    net {
+      set net [$block findNet $reference]
+      if {$net eq "NULL"} { error "cut net $reference is not in the base" }
+    }
+    default { error "leaf kind $kind" }
+  }
+  if {$net eq "NULL"} { error "leaf $reference has no net" }
+  dict set bit_nets $bit [leaf_segment $net]
+}
+
+# Create the gates
+# Each takes its netlist name under its unit, with an eco_c_ prefix, so
+# that the unit's queries find it and no base name is reused.
+proc bit_net {bit} {
+  global bit_nets block added_nets
+  if {$bit in {0 1}} { error "constant input in the patch" }
+  if {![dict exists $bit_nets $bit]} {
+    set net [odb::dbNet_create $block "eco_c_net_$bit"]
+    dict set added_nets [$net getName] 1
+    dict set bit_nets $bit $net
+  }
+  dict get $bit_nets $bit
+}
+set new_gates {}
+foreach entry $patch_gates {
+  lassign $entry name master pins
+  set parts [split $name .]
+  set inst_name "[lindex $parts 0]/eco_c_[string map {. _} [join [lrange $parts 1 end] .]]"
+  set master_object [$database findMaster $master]
+  if {$master_object eq "NULL"} { error "no cell $master" }
+  set inst [odb::dbInst_create $block $master_object $inst_name]
+  foreach {pin bit} $pins { [$inst findITerm $pin] connect [bit_net $bit] }
+  dict set new_gates $inst_name $inst
+}
+puts "eco_c: [dict size $new_gates] gates and [dict size $new_registers] registers created"
+
+# Move the changed registers to their new cones
+foreach entry $patch_registers {
+  lassign $entry name master d_bit qn_bit
+  set inst [expr {[dict exists $new_registers $name] ? [dict get $new_registers $name] : [find_register $name]}]
+  set d_pin [$inst findITerm D]
+  if {[$d_pin getNet] ne "NULL"} { $d_pin disconnect }
+  $d_pin connect [bit_net $d_bit]
+}
+
+# Sweep the dead gates
+# A gate whose outputs reach no pin and no port is removed, then its
+# drivers are tried in turn. Registers and macros stay.
+set removed {}
+set queue $old_d_nets
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[$net isSpecial]} continue
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  foreach driver $drivers {
+    if {[sequential [$driver getMaster]] || [[$driver getMaster] isBlock]} continue
+    set live 0
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL"} continue
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$pin_net getBTerms]] || [llength [$pin_net getITerms]] > 1} { set live 1 }
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $pin_net
+      }
+    }
+    if {$live} continue
+    dict set removed [$driver getName] 1
+    set outputs [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+    odb::dbInst_destroy $driver
+    foreach output $outputs {
+      if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+    }
+    lappend queue {*}$inputs
+  }
+}
+puts "eco_c: [dict size $removed] dead gates swept"
+report_progress patch
+
+# Place the new cells
+# Each starts at the mean place of the cells it connects to, and the
+# legalizer then moves only the new cells.
+set new_insts [concat [dict values $new_gates] [dict values $new_registers]]
+foreach round {1 2 3} {
+  foreach inst [dict values $new_gates] {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || (![dict exists $base_cells [$other_inst getName]] && $round == 1)} continue
+        lassign [$other_inst getLocation] other_x other_y
+        incr x $other_x
+        incr y $other_y
+        incr count
+      }
+    }
+    if {$count} {
+      $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+set movable {}
+foreach inst $new_insts { dict set movable [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  if {![dict exists $movable [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+dict for {name entry} $base_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $entry 3] }
+}
+check_placement -verbose
+report_progress placement
+
+# Add the spare groups in the free sites
+source $project_dir/eco/c_spares.tcl
+set spare_groups [insert_spare_groups 20]
+puts "eco_c: $spare_groups spare groups placed"
+check_placement -verbose
+report_progress spares
+
+# Count the patch
+set channel [open $build_dir/c_stepping_patch.txt w]
+puts $channel "added [join [lsort [lmap inst $new_insts { $inst getName }]] " "]"
+puts $channel "removed [join [lsort [dict keys $removed]] " "]"
+close $channel
+puts [format "eco_c: %d cells added and %d removed, spares aside, against %d base instances (%.2f%%)" \
+  [llength $new_insts] [dict size $removed] [dict size $base_cells] \
+  [expr {100.0 * [llength $new_insts] / [dict size $base_cells]}]]
+
+# Route the new nets globally
+global_route -end_incremental -congestion_report_file $build_dir/c_stepping.congestion.rpt
+
+# Remove the wires of every net whose pins changed or moved
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $net_pins $name] && [net_terms $net] eq [dict get $net_pins $name]} continue
+  dict set rerouted $name 1
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_c: [dict size $rerouted] nets to route, the wires of every other net kept"
+
+# Hand the placed database to the route
+save_stage c_stepping_placed
+set channel [open $build_dir/c_stepping.rerouted.txt w]
+puts $channel [join [lsort [dict keys $rerouted]] \n]
+close $channel
+report_progress placement

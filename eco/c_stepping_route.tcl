@@ -1,0 +1,116 @@
+# C-stepping ECO route and outputs
+
+source [file join [file dirname [info script]] .. flow load.tcl]
+source [file join [file dirname [info script]] progress.tcl]
+
+set result c_stepping
+load_stage $build_dir/c_stepping_placed.odb {SS FF}
+set block [ord::get_db_block]
+
+# Read the nets to route
+set channel [open $build_dir/c_stepping.rerouted.txt]
+set rerouted {}
+foreach name [split [string trim [read $channel]] \n] { dict set rerouted $name 1 }
+close $channel
+
+# Add the nets of pins that an earlier attempt could not reach
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net whose wires were kept. Each such pin is noted, and its net's wires
+# are removed in every later attempt. A new process is needed, because
+# the router keeps its state after the error.
+set no_access_file $build_dir/c_stepping.no_access.txt
+set no_access {}
+if {[file exists $no_access_file]} {
+  set channel [open $no_access_file]
+  set no_access [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+}
+foreach pin $no_access {
+  set net NULL
+  if {[regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name] && [set inst [$block findInst $inst_name]] ne "NULL"} {
+    set net [[$inst findITerm $mterm_name] getNet]
+  } elseif {[set bterm [$block findBTerm $pin]] ne "NULL"} {
+    set net [$bterm getNet]
+  }
+  if {$net eq "NULL"} { error "no net found for $pin" }
+  puts "eco_c: $pin had no access point, routing [$net getName] too"
+  dict set rerouted [$net getName] 1
+}
+
+# Route the whole block again from the guides, when asked
+# This is the last resort after the changed nets alone could not be routed.
+set whole_block [expr {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)}]
+if {$whole_block} {
+  puts "eco_c: routing every signal net from its guide, because [llength $no_access] pins had no access point beside the kept wires"
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set rerouted [$net getName] 1 }
+  }
+}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_c: [dict size $rerouted] nets to route[expr {$whole_block ? { (whole block)} : {}}]"
+
+# Pick the router's threads
+# Routing beside the kept wires took the router past 26 GB at 8 threads on
+# this block, so 8 threads are used only with 30 GB available.
+set channel [open /proc/meminfo]
+regexp {MemAvailable:\s+([0-9]+) kB} [read $channel] -> available_kb
+close $channel
+set route_threads [expr {$available_kb >= 30 * 1048576 ? 8 : 6}]
+if {[info exists ::env(ECO_ROUTE_THREADS)]} { set route_threads $::env(ECO_ROUTE_THREADS) }
+puts [format "eco_c: %.1f GB available, routing with %d threads" [expr {$available_kb / 1048576.0}] $route_threads]
+set_thread_count $route_threads
+report_progress load
+
+# Route the changed nets
+set_routing_layers -signal [join $signal_layers -]
+set route_log $build_dir/$result.route.log
+set route_command [list detailed_route -output_drc $build_dir/$result.drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[catch {tee -file $route_log $route_command} message]} {
+  set channel [open $route_log]
+  set pins [lmap {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]] { set pin }]
+  close $channel
+  if {![llength $pins] || $whole_block} { error "detailed route failed: $message" }
+  set channel [open $no_access_file a]
+  foreach pin $pins {
+    puts "eco_c: $pin has no access point"
+    puts $channel $pin
+  }
+  close $channel
+  report_progress failed_route
+  exit 1
+}
+set_thread_count $threads
+report_progress detailed_route
+
+check_antennas -report_file $build_dir/$result.antenna.rpt
+set channel [open $build_dir/$result.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "eco_c: detailed route left $markers violations"
+
+# Fill every empty site again
+fill_rows
+
+# Save before extraction
+# extract_parasitics drops the router's patches.
+save_stage $result
+write_def $build_dir/$result.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/$result.v
+
+# Time the B layout with the B constraints
+set ::clock_tree_built 1
+read_checked_constraints
+read_sdc $project_dir/eco/b_stepping.sdc
+set_parasitics
+extract_corners $result
+report_stage $result none
+report_check_types -max_slew -violators > $build_dir/$result.slew.rpt
+report_clock_arrivals
+report_progress timing
+puts "eco_c: [dict size $rerouted] nets rerouted[expr {$whole_block ? { (whole block)} : {}}], $markers router violations left"

@@ -1,0 +1,51 @@
+include = ["signoff/tangiero_fa.limits.toml", "signoff/common.toml"]
+design = "designs/tangiero_fa_c.json"
+name = "tangiero_fa_c"
+
+[vars]
+base = "build/eco/b_stepping"
+eco = "build/eco_c/c_stepping"
+
+# The C stepping keeps the B stepping's constraints in each mode.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/tangiero_fa.sdc", "eco/b_stepping.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc", "constraints/tangiero_fa.sdc", "eco/b_stepping.sdc"]
+
+[files]
+synth = "build/c/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
+odb = "$eco.odb"
+def = "$eco.def"
+gds = "$eco.gds"
+
+# The counter clear is a functional ECO on the routed B-stepping database.
+[frozen]
+start = "$base.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the C stepping adds the counter clear and the spare cells to the routed B-stepping database"
+
+# ECO size, spare cells aside
+[[goal]]
+figure = "eco_changed_cells_pct"
+value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+max = 1
+
+# Hand-off views, written by make views from the C database
+[[rebuilt]]
+committed = "views/tangiero_fa_c.lef"
+built = "build/views/tangiero_fa_c/tangiero_fa_c.lef"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_c_SS.lib"
+built = "build/views/tangiero_fa_c/tangiero_fa_c_SS.lib"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_c_TT.lib"
+built = "build/views/tangiero_fa_c/tangiero_fa_c_TT.lib"
+
+[[rebuilt]]
+committed = "views/tangiero_fa_c_FF.lib"
+built = "build/views/tangiero_fa_c/tangiero_fa_c_FF.lib"
