@@ -190,6 +190,8 @@ include flow/views.mk
 # Continuous integration
 ci:
 	signoff run signoff/tangiero_fa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) --no-print-directory c_sources
+	signoff run signoff/tangiero_fa_c.toml --only lock,design,bench --out build/signoff/ci_function_c
 	$(MAKE) --no-print-directory four_state
 	$(MAKE) --no-print-directory ci_flow
 
@@ -210,6 +212,8 @@ ci_flow: scan_stitch
 	$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast synth
 	signoff run signoff/tangiero_fa_fast.toml --early build/fast/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v \
 	  --out build/signoff_early_fast
+	$(MAKE) --no-print-directory c_synth
+	signoff run signoff/tangiero_fa_c.toml --early $(C_SYNTH_NETLIST) --out build/signoff_early_c
 
 clean_flow:
 	rm -rf $(FLOW_DIR)

@@ -191,6 +191,67 @@ Signal pins sit on the die edge. They are on M5 on the north and south edges and
 
 ``clk`` enters at the southwest corner, where a root buffer drives a trunk to the middle of the core and the balanced tree starts. Bring your clock to that corner. ``hclk`` enters on the east edge beside the AHB-Lite pins and drives the fabric domain's tree from there. The models' clock tree paths give each tree's insertion delay at each corner.
 
+Clock insertion delay
+---------------------
+
+Balance your clocks against the block's insertion delay at its registers. The table gives the late arrival of ``clk`` at the clock pins of the 9,237 registers, their mean and latest, at each corner, from the routed databases and parasitics of each level with the sign-off's derates and propagated clocks (``scripts/clock_arrivals.tcl``, run r28, which rebuilt the three released levels with release 1.1's DEFs byte for byte). The port budgets are measured from the mean of the early and late arrival, which is 15 to 24 ps under the late mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Mean (ps)
+     - Latest (ps)
+     - SRAM clock pins, mean and latest (ps)
+   * - A stepping
+     - SS
+     - 311.2
+     - 340.3
+     - 334.6, 344.3
+   * - 
+     - TT
+     - 247.3
+     - 274.9
+     - 267.4, 277.4
+   * - 
+     - FF
+     - 214.3
+     - 243.6
+     - 232.5, 243.1
+   * - B stepping
+     - SS
+     - 309.9
+     - 334.8
+     - 332.2, 341.6
+   * - 
+     - TT
+     - 246.4
+     - 272.8
+     - 265.5, 275.2
+   * - 
+     - FF
+     - 213.7
+     - 241.7
+     - 230.9, 241.2
+   * - 1.4 GHz grade
+     - SS
+     - 327.0
+     - 349.0
+     - 311.7, 319.7
+   * - 
+     - TT
+     - 257.5
+     - 272.8
+     - 247.2, 254.6
+   * - 
+     - FF
+     - 221.5
+     - 238.9
+     - 213.6, 220.8
+
+The grade's latest sink, 349.0 ps at SS (``u_crossbar/gen_lane[15].coarse_word[3]``), is 1.0 ps under the limit of 350 ps. In the A and B steppings the SRAM clock pins are the latest sinks at SS. ``hclk`` reaches the 160 fabric registers at a mean of about 113 ps at SS, 86 ps at TT and 73 ps at FF in every level, the latest 117 ps at SS.
+
 Power
 -----
 

@@ -560,3 +560,45 @@ Run r26 built the grade from synthesis to GDS and gave SIGNOFF PASS with every o
 - Throughput 716.8 Gb/s on the bench at 714.3 ps, sideband latency 9 cycles, output latency 180 cycles.
 
 The insertion delay has 1.0 ps to spare and the FF hold 2.3 ps, so a change to the grade's tree or hold repair should be judged against both.
+
+Every one of the 512 ``rx_data`` inputs carries two HB4xp67 hold cells, which add 204.7 to 224.6 ps at SS (mean 209.3 ps) to the port's path, and 17 more inputs (15 ``scan_in`` bits, ``hresetn`` and ``ahb_haddr[4]``) carry 23 cells between them. No output path carries one. At FF the two cells give 67 to 74 ps, and the ``rx_data`` paths hold with 37.9 to 52.9 ps of slack, against a need of 25 to 35 ps to reach the 5 ps repair margin. The need comes from the spread of the clock tree: the capture register's late arrival lies 34.5 ps after the early arrival that the input delay counts from, most of it the 5% derate on about 200 ps of clock path. That need is about one HB4xp67 (34 to 37 ps at FF). Hold repair takes one cell for the whole run, the one with the most hold delay per area, so it can add only whole HB4xp67 cells. After the tree, 463 ports already had two and 49 had one, and from global routing on all 512 had two: where the estimate left one cell within the 3 ps margin, the repair added a second. The cell choice, not the margin, therefore doubled the delay. One HB4xp67 per port would, by an estimate that takes the second cell's delay and its input wire off each path, hold 507 of the 512 ports at FF with 5 ps or more and give each ``rx_data`` path about 105 ps more setup slack at SS. The A stepping has the same two cells per port, but needs 29 to 40 ps at FF and has 195.7 ps of setup slack, so there the second cell costs nothing. The released levels are not changed. These figures come from ``scripts/port_hold_cells.tcl`` on the grade's run r28 database, which is run r26's layout byte for byte, and from a reading of its stage databases.
+
+C stepping
+----------
+
+The C stepping (level ``tangiero_fa_c``) adds a clear of the lock event counters that keeps traffic, and spare cells for a later metal-only fix. It is a functional ECO on the routed B-stepping database and keeps the B stepping's constraints (10 ps hold uncertainty, 100 ps maximum transition) with the A stepping's limits, at SS, TT and FF in both modes. Its register map is 2.0 (Register map 2.0 in the interface guide).
+
+Function
+~~~~~~~~
+
+``COMMAND`` at 0x020 is write-only. Writing 1 to bit 0 (``clear_counts``) sets a pending bit, bit 23 of the configuration image. The snapshot that the fabric loads for a transfer takes the bit with the rest of the image, and the load drops it in the fabric, unless a ``COMMAND`` write with bit 0 set is in its data phase at that edge, in which case the bit stays set for the next transfer. A ``COMMAND`` write also marks the image dirty, as a write to any RW register does, so it starts a transfer.
+
+In the core, bit 23 of ``cfg_image`` is 1 for exactly one cycle, after the edge at which the core copies a snapshot that carries it. At the next edge the lock unit loads ``acquired``, ``lost`` and ``missed`` with the event of that cycle (0 or 1) in place of the count. A core reset clears the bit with the other fields. The rest of the image, the lock state machine, the sideband and delivery are untouched.
+
+``ID`` reads 0x4641_0200. Addresses 0x024 and above get the ERROR response, and 0x020 is an OKAY transfer that reads 0.
+
+Patch
+~~~~~
+
+The released RTL, testbench and model are locked. The C change is ``eco/c_stepping_rtl.patch`` for the RTL and ``eco/c_stepping_bench.patch`` for the testbench and model, which ``make c_sources`` applies to fresh copies under ``build/c``. The C design file (``designs/tangiero_fa_c.json``) lists the copies, so the A stepping, the B stepping and the grade build from the released files alone.
+
+The RTL patch touches four files. ``fa_regs`` widens the word decode to four bits, adds ``COMMAND`` and the pending bit, and returns the new ``ID``. ``fa_cdc`` widens the image, snapshot and ``cfg_image`` to 24 bits, returns the snapshot load to ``fa_regs`` as ``image_taken``, and makes bit 23 of ``cfg_image`` a one-cycle pulse. ``fa_lock`` takes ``cfg_clear_counts``. The top connects them.
+
+ECO
+~~~
+
+``make eco_c`` runs on the final B database:
+
+1. ``make c_synth`` synthesizes the patched RTL with the A stepping's settings.
+2. ``eco/c_patch.py`` flattens that netlist and walks the fan-in cone of every register whose next state changed (``eco/c_registers.txt``: the 48 counter bits, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` bits 8 and 9, ``image_write`` and the three new registers) back to registers, ports and the two reset nets.
+3. ``eco/c_stepping.tcl`` copies those gates into the database, joins each leaf where the old cone read it (after the same buffers and hold cells), moves the changed registers' D pins to the new cones and sweeps the gates that are left without load. The new registers are SDFHx1 scan flops of the flavour that synthesis chose. Each takes the clock leaf and scan enable of the register holding bit 22 of the same bus, and joins that register's chain just ahead of it, so it stays in its own clock domain and away from every synchronizer. The scan shift simulation works out each chain's polarity from the database, so the extra inversion needs no setting.
+4. The new cells start at the mean place of the cells they connect to and are legalized with every B cell locked. No B cell moves.
+5. The spare groups are placed in the free sites (Spare cells).
+6. Global routing is incremental, the wires of every net whose pins changed are removed, and ``eco/c_stepping_route.tcl`` routes them beside the kept wires, fills the rows and extracts the result.
+
+The record of each run gives the cells added, removed and resized, and the nets rerouted, from the sign-off's ``frozen`` figures. The patch, spares aside, must change at most 1% of the B stepping's instances.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds an INVx1, a BUFx2, a NAND2x1, a NOR2x1, an AOI21x1, an XOR2x1 and a DFFHQNx1, all RVT, and one TIELOx1 that drives every input of the group, the flop's clock and data included. Outputs stay open. The flop is not a scan flop and is on no chain, and with its clock tied it is no clock sink. Instances are named ``spare_ROW_SITE_KIND`` after the core row and site of the group's flop, and are placed FIXED in free sites. One group goes to each 20 um tile of the core that holds standard cells, beside the tile's cell nearest to its centre, and a cell still farther than 20 um from every member of a group gets a group of its own. ``scripts/check_spares.tcl`` measures the groups on the final database: every group complete, every input tied, every spare fixed, every standard cell within 20 um of every member of one group, and the spares at most 2% of the standard-cell area.
