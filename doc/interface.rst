@@ -250,7 +250,7 @@ The C stepping (``tangiero_fa_c``) implements register map 2.0. It is map 1.0 wi
      - ERROR response
      - ERROR response
 
-Writing 1 to ``COMMAND.clear_counts`` restarts ``acquired``, ``lost`` and ``missed`` from zero without a core reset, so lock, the sideband and delivery carry on. Writing 0 does nothing, and a read of ``COMMAND`` returns 0 with an OKAY response. Use it to count lock events over a measurement window.
+Writing 1 to ``COMMAND.clear_counts`` restarts ``acquired``, ``lost`` and ``missed`` from zero without a core reset, so lock, the sideband and delivery carry on. Writing 0 leaves the counters as they are, and a read of ``COMMAND`` returns 0 with an OKAY response. Any write to ``COMMAND`` starts a configuration transfer, as a register write does, so ``STATUS.image_pending`` reads 1 until that transfer has landed. Use it to count lock events over a measurement window.
 
 The request travels to the core with the configuration image, like a register write. The fabric keeps it as a pending bit of the image, which is set by the write and dropped when the bit is copied into the snapshot that the core takes. The counters restart at the first ``clk`` edge after that image lands in the core, and an event counted at that edge counts as the first after the clear, so no event after the clear is lost. No other field of the image or of the core changes.
 
