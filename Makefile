@@ -263,7 +263,7 @@ drc_draws:
 # the committed record, so the target stops at once on that pair.
 # SIGNOFF_LEVELS chooses the levels.
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b tangiero_fa_fast
+SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c
 SIGNOFF_THREADS := 6
 
 # Make settings of each level's own steps
@@ -279,12 +279,17 @@ OWN_tangiero_fa := "check_floorplan PLACED_DB=build/flow/10_final.odb" \
 OWN_tangiero_fa_b := eco_check \
 	"check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
 	"scan_shift TARGETS_DB=$(ECO_DIR)/b_stepping.odb SCAN_WORK=build/targets/scan_shift_b"
+OWN_tangiero_fa_c := eco_c_check \
+	"check_floorplan PLACED_DB=$(C_ECO_DIR)/c_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
+	"scan_shift TARGETS_DB=$(C_ECO_DIR)/c_stepping.odb SCAN_WORK=build/targets/scan_shift_c" \
+	four_state_c "check_spares SPARES_DB=$(C_ECO_DIR)/c_stepping.odb" \
+	"check_spares_fault SPARES_DB=$(C_ECO_DIR)/c_stepping.odb SPARES_BAD_DB=$(C_ECO_DIR)/spares_bad.odb"
 OWN_tangiero_fa_fast := "check_floorplan PLACED_DB=build/fast/10_final.odb REFERENCE_DB=build/flow/3_pdn.odb" \
 	"check_targets TARGETS_DB=build/fast/10_final.odb" \
 	"scan_shift TARGETS_DB=build/fast/10_final.odb SCAN_WORK=build/targets/scan_shift_fast" \
 	"four_state_netlist FOUR_STATE_WORK=build/four_state/netlist_fast"
 
-SIGNOFF_LAYOUTS := $(if $(filter tangiero_fa tangiero_fa_b,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
+SIGNOFF_LAYOUTS := $(if $(filter tangiero_fa tangiero_fa_b tangiero_fa_c,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
 	$(if $(filter tangiero_fa_fast,$(SIGNOFF_LEVELS)),layout_tangiero_fa_fast)
 SIGNOFF_BRANCHES := $(foreach level,$(SIGNOFF_LEVELS),signoff_$(level) own_$(level))
 .PHONY: signoff layout_tangiero_fa layout_tangiero_fa_fast
@@ -308,6 +313,7 @@ layout_tangiero_fa_fast:
 # route takes 8 threads only while 30 GB are free, and the B stepping's
 # layout must not depend on what runs beside it.
 signoff_tangiero_fa_b own_tangiero_fa_b: eco_gds
+signoff_tangiero_fa_c own_tangiero_fa_c: eco_c_gds
 own_tangiero_fa_fast: pdn
 signoff_tangiero_fa_fast: $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),eco_gds)
 

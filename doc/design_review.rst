@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
+The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23), and reading it against the C stepping (level ``tangiero_fa_c``) five more (DR-24 to DR-28). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
 Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. Rows DR-19 to DR-23 are covered by run r26, the grade's third build, whose sign-off passed with every own script (``runs/r26_fast_signed_off.rst``), and again by the release run r27, which gave the same DEF and figures.
 
@@ -129,3 +129,28 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - low
      - The floorplan check of the grade reports the utilization in the inherited outline instead of holding it.
      - The floorplan check of the grade. Run r26: 47.97% reported in the inherited outline, and the outline, pins, SRAM placement and grid equal to the A stepping's.
+   * - DR-24
+     - The C function was to be selected by a define inside the released RTL files. Those files build the A, B and grade levels, which an ECO must leave as released, and inserted lines shift the source positions that Yosys keeps in internal names, so byte-identical DEFs were not assured.
+     - high
+     - The RTL, testbench and model are locked as released. The C change is ``eco/c_stepping_rtl.patch`` and ``eco/c_stepping_bench.patch``, which make applies to copies under ``build/c``, and the C design file lists the copies.
+     - The ``lock`` check at every level. Run r28 rebuilt the A stepping, the B stepping and the grade on this machine after the patches were written, with final DEFs byte for byte those of release 1.1. The C level's ``design`` and ``bench`` checks ran on the patched copies.
+   * - DR-25
+     - The clear bit was to be dropped when the image that carries it is acknowledged. A second clear written after the core took the first, but before the fabric saw the acknowledge, finds the bit already set and is dropped with it, so events after the write stay counted.
+     - medium
+     - The pending bit is dropped when it is copied into the snapshot, and a write in the same cycle wins.
+     - ``slips``: a second clear written at each offset from 1 to 8 ``hclk`` cycles after the first, which hit every edge from the first clear's landing to its acknowledge, with a miss between the two landings each time; the counters afterwards equal the model's. A clear written at the snapshot edge is carried by the next transfer.
+   * - DR-26
+     - New registers stitched into the nearest chain can join a core chain from the fabric domain, where the hop between asynchronous clocks is untimed and hold is never repaired, and each inserted SDFHx1 inverts the rest of its chain.
+     - medium
+     - Each new register takes the clock leaf, scan enable and chain position of the register holding bit 22 of its own bus, so it stays in its domain, and the ECO stops if either side of the new hop is a synchronizer's first stage. The scan shift simulation works out each chain's polarity from the database.
+     - The scan shift simulation on the C database and the sign-off's ``crossings`` check in shift mode.
+   * - DR-27
+     - "Only the patch's nets and the spares' tie nets are routed again" cannot be met, because the router also reroutes untouched nets at a pin-access stop and moves neighbouring nets.
+     - medium
+     - The target is dropped. Routing is incremental on the B wires, and the run record gives the nets rerouted.
+     - The C run record, with the nets rerouted from the sign-off's ``frozen`` figures.
+   * - DR-28
+     - The clear as ``CONTROL`` bit 1: the slave takes 32-bit writes only, so a driver that writes 0x0000_0002 also clears ``enable``, which drops lock and stops delivery.
+     - low
+     - A write-only ``COMMAND`` register at 0x020, bit 0 ``clear_counts``, reading 0. Addresses of 0x024 and above get the ERROR response.
+     - ``slips``: a clear while locked keeps ``sb_locked`` high and delivery running, checked every cycle. ``ahb``: reads of 0x020 return 0 with OKAY, and ERROR at 0x024 and above. The A bench's ERROR case at 0x020 still passes on the A RTL.

@@ -84,3 +84,23 @@ eco_c_gds: eco_c
 	    -rd tech_file=$(C_ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(C_ECO_DIR))
 
 include eco/c_spares.mk
+
+# ECO limits against the B database, spares aside, the B figures in each
+# sign-off mode's SDC list, then the targets on the C database
+C_CONFIG := signoff/tangiero_fa_c.toml
+C_MODE_SDC = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open('$(C_CONFIG)', 'rb')); \
+	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[1])))" $(1))
+.PHONY: eco_c_check four_state_c
+eco_c_check: eco_c
+	@status=0; \
+	BASE_DB=$(ECO_DIR)/b_stepping.odb ECO_DB=$(C_ECO_DIR)/c_stepping.odb ECO_CHANGE_LIMIT_PCT=1 ECO_MOVE_LIMIT_UM=0 \
+	  ECO_IGNORE='spare_*' ECO_NEW_SINKS=1 openroad -no_init -threads 2 -exit scripts/check_eco.tcl || status=1; \
+	$(foreach mode,func shift,ECO_DB=$(C_ECO_DIR)/c_stepping.odb B_MODE=$(mode) B_SDC="$(call C_MODE_SDC,$(mode))" CHECK_WORK=$(C_ECO_DIR) \
+	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;) \
+	PLACED_DB=$(C_ECO_DIR)/c_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
+	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
+	exit $$status
+
+# Four-state reset simulation on the C netlist
+four_state_c: c_synth
+	scripts/four_state_sim.sh --netlist $(C_SYNTH_NETLIST) --work build/four_state/netlist_c

@@ -323,14 +323,60 @@ puts [format "eco_c: %d cells added and %d removed, spares aside, against %d bas
 # Route the new nets globally
 global_route -end_incremental -congestion_report_file $build_dir/c_stepping.congestion.rpt
 
-# Remove the wires of every net whose pins changed or moved
+# List every net whose pins changed
 set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $net_pins $name] && [net_terms $net] eq [dict get $net_pins $name]} continue
   dict set rerouted $name 1
-  set wire [$net getWire]
+}
+set changed_nets [dict size $rerouted]
+
+# Add the nets of the new cells' neighbours
+# A kept wire to a pin beside a new cell or spare can leave that pin
+# without an access point (DRT-1231), and each such stop costs a whole
+# route attempt, so every net of a base cell within half a micron of a
+# new cell in its row is routed again.
+set reach [expr {round(0.5 * $dbu)}]
+set bin [expr {2 * $dbu}]
+set cells_by_bin {}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![dict exists $base_cells [$inst getName]]} {
+    lappend new_cells $inst
+    continue
+  }
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    dict lappend cells_by_bin "[$box yMin],$x" $inst
+  }
+}
+set neighbours {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    if {![dict exists $cells_by_bin "[$box yMin],$x"]} continue
+    foreach other [dict get $cells_by_bin "[$box yMin],$x"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1} { dict set neighbours [$other getName] $other }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { dict set rerouted [$net getName] 1 }
+  }
+}
+puts "eco_c: $changed_nets nets changed, [dict size $neighbours] base cells beside new ones"
+
+# Remove the wires of the nets to route
+dict for {name flag} $rerouted {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco_c: [dict size $rerouted] nets to route, the wires of every other net kept"

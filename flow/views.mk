@@ -2,7 +2,8 @@
 # Each level's views are written in a make of their own, which
 # VIEWS_LEVEL selects: tangiero_fa is the base (A stepping),
 # tangiero_fa_b the B stepping after its ECO, and tangiero_fa_fast the
-# 1.4 GHz grade, whose make also gives LEVEL=tangiero_fa_fast.
+# 1.4 GHz grade, whose make also gives LEVEL=tangiero_fa_fast, and
+# tangiero_fa_c the C stepping after its functional ECO.
 
 VIEWS_LEVEL ?= tangiero_fa
 VIEWS_DIR := build/views/$(VIEWS_LEVEL)
@@ -12,6 +13,12 @@ VIEWS_SPEF ?= $(ECO_DIR)/b_stepping.spef
 VIEWS_GDS ?= $(ECO_DIR)/b_stepping.gds
 VIEWS_REVISION_SDC := eco/b_stepping.sdc
 VIEWS_BUILT := eco_gds
+else ifeq ($(VIEWS_LEVEL),tangiero_fa_c)
+VIEWS_DB ?= $(C_ECO_DIR)/c_stepping.odb
+VIEWS_SPEF ?= $(C_ECO_DIR)/c_stepping.spef
+VIEWS_GDS ?= $(C_ECO_DIR)/c_stepping.gds
+VIEWS_REVISION_SDC := eco/b_stepping.sdc
+VIEWS_BUILT := eco_c_gds
 else
 VIEWS_DB ?= $(FLOW_DIR)/10_final.odb
 VIEWS_SPEF ?= $(FLOW_DIR)/10_final.spef
@@ -27,7 +34,7 @@ VIEWS_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DB=$(V
 
 # Views taken from the flow's own database wait for the stage that makes
 # it. Any other database is used as it is.
-VIEWS_FLOW := $(if $(filter $(FLOW_DIR)/10_final.odb $(ECO_DIR)/b_stepping.odb,$(VIEWS_DB)),$(VIEWS_BUILT))
+VIEWS_FLOW := $(if $(filter $(FLOW_DIR)/10_final.odb $(ECO_DIR)/b_stepping.odb $(C_ECO_DIR)/c_stepping.odb,$(VIEWS_DB)),$(VIEWS_BUILT))
 
 # Every level, then the committed abstracts and models
 .PHONY: views views_committed
@@ -35,9 +42,10 @@ views:
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_b
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_fast LEVEL=tangiero_fa_fast
+	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_c
 
 # Copy the abstracts and models into views/, where they are committed
-COMMITTED_VIEWS := $(foreach level,tangiero_fa tangiero_fa_b tangiero_fa_fast,build/views/$(level)/$(level).lef \
+COMMITTED_VIEWS := $(foreach level,tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c,build/views/$(level)/$(level).lef \
 	$(foreach corner,SS TT FF,build/views/$(level)/$(level)_$(corner).lib))
 views_committed: views
 	mkdir -p views

@@ -1,8 +1,18 @@
 # ECO limits against the base
 
 # Limits
+# The B stepping's are the defaults. A functional ECO gives its own in
+# ECO_CHANGE_LIMIT_PCT and ECO_MOVE_LIMIT_UM, names cells that do not
+# count (its spares) in ECO_IGNORE, and allows new registers on the clock
+# leaves with ECO_NEW_SINKS=1.
 set change_limit_pct 3.0
 set move_limit_um 5.0
+set ignored {}
+set new_sinks 0
+if {[info exists ::env(ECO_CHANGE_LIMIT_PCT)]} { set change_limit_pct $::env(ECO_CHANGE_LIMIT_PCT) }
+if {[info exists ::env(ECO_MOVE_LIMIT_UM)]} { set move_limit_um $::env(ECO_MOVE_LIMIT_UM) }
+if {[info exists ::env(ECO_IGNORE)]} { set ignored $::env(ECO_IGNORE) }
+if {[info exists ::env(ECO_NEW_SINKS)]} { set new_sinks $::env(ECO_NEW_SINKS) }
 
 set check_name check_eco
 source [file join [file dirname [info script]] check_verdicts.tcl]
@@ -42,10 +52,12 @@ proc is_filler {master} {
 }
 
 proc cell_table {block} {
+  global ignored
   set table {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_filler $master]} continue
+    if {$ignored ne "" && [string match $ignored [$inst getName]]} continue
     dict set table [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] [$master isBlock]]
   }
   return $table
@@ -130,6 +142,11 @@ run_check clock_tree_cells "no cell added to or removed from a clock network" {
   set base_clock [clock_network $base $ports]
   set eco_clock [clock_network $eco $ports]
   set added [lmap name [dict keys $eco_clock] { if {[dict exists $base_clock $name]} continue; set name }]
+  if {$new_sinks} {
+    set sinks [lmap name $added { expr {[regexp {^(SDF|DFF)} [lindex [dict get $eco_clock $name] 0]] ? $name : [continue]} }]
+    foreach name $sinks { puts "check_eco: note: new register on a clock leaf: $name" }
+    set added [lmap name $added { expr {$name in $sinks ? [continue] : $name} }]
+  }
   set removed [lmap name [dict keys $base_clock] { if {[dict exists $eco_clock $name]} continue; set name }]
   set resized [lmap name [dict keys $base_clock] {
     if {![dict exists $eco_clock $name] || ![lindex [dict get $base_clock $name] 1]} continue
