@@ -282,7 +282,7 @@ OWN_tangiero_fa_b := eco_check \
 OWN_tangiero_fa_c := eco_c_check \
 	"check_floorplan PLACED_DB=$(C_ECO_DIR)/c_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
 	"scan_shift TARGETS_DB=$(C_ECO_DIR)/c_stepping.odb SCAN_WORK=build/targets/scan_shift_c" \
-	four_state_c "check_spares SPARES_DB=$(C_ECO_DIR)/c_stepping.odb" \
+	four_state_c lock_saturation_c "check_spares SPARES_DB=$(C_ECO_DIR)/c_stepping.odb" \
 	"check_spares_fault SPARES_DB=$(C_ECO_DIR)/c_stepping.odb SPARES_BAD_DB=$(C_ECO_DIR)/spares_bad.odb"
 OWN_tangiero_fa_fast := "check_floorplan PLACED_DB=build/fast/10_final.odb REFERENCE_DB=build/flow/3_pdn.odb" \
 	"check_targets TARGETS_DB=build/fast/10_final.odb" \

@@ -8,6 +8,7 @@ C_DIR := build/c
 C_PATCHES := $(wildcard eco/c_stepping_*.patch)
 C_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 C_SOURCES_STAMP := $(C_DIR)/sources.stamp
+C_RTL := $(addprefix $(C_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
 
 .PHONY: c_sources c_synth
 
@@ -33,10 +34,10 @@ C_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(C_ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	VERILOG_FILES="$(addprefix $(CURDIR)/$(C_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))"
+	VERILOG_FILES="$(addprefix $(CURDIR)/,$(C_RTL))"
 
 c_synth: c_sources
-	$(call stage,c_synth,$(C_SOURCES_STAMP) flow/config.mk constraints/func.sdc,$(C_SYNTH_NETLIST), \
+	$(call stage,c_synth,$(C_RTL) flow/config.mk constraints/func.sdc,$(C_SYNTH_NETLIST), \
 	  mkdir -p $(C_ORFS_WORK) && cd $(C_ORFS_WORK) && $(C_ORFS_MAKE) clean_synth && $(C_ORFS_MAKE) synth,$(SYNTH_DONT_USE) $(LEVEL_SETTINGS),$(C_DIR))
 
 # Flattened C netlist and the patch cones
@@ -104,3 +105,11 @@ eco_c_check: eco_c
 # Four-state reset simulation on the C netlist
 four_state_c: c_synth
 	scripts/four_state_sim.sh --netlist $(C_SYNTH_NETLIST) --work build/four_state/netlist_c
+
+# Counter clear at saturation on the C RTL, then the clear dropped
+.PHONY: lock_saturation_c
+lock_saturation_c: c_sources
+	scripts/lock_saturation.sh --rtl $(C_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
+	  --work build/lock_saturation/clear_clean
+	scripts/lock_saturation.sh --rtl $(C_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
+	  --fault tests/cases/clear_dropped.sed --work build/lock_saturation/clear_fault

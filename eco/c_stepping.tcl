@@ -304,6 +304,46 @@ dict for {name entry} $base_cells {
 check_placement -verbose
 report_progress placement
 
+# Repair the patch's slew and setup
+# Synthesis sized the new gates without wires. Every base cell and every
+# net whose pins did not change is held, so that repair can only buffer
+# and resize the patch. The new cells are then legalized as before.
+estimate_parasitics -placement
+set held_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $net_pins $name] && [net_terms $net] eq [dict get $net_pins $name]} { $net setDoNotTouch 1 }
+}
+puts "eco_c: $held_cells base cells held for repair"
+repair_design -slew_margin 20 -cap_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns 100
+foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
+foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
+set movable {}
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} { dict set movable [$inst getName] 1 }
+}
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus [expr {[dict exists $movable [$inst getName]] ? "PLACED" : "LOCKED"}]
+}
+detailed_placement
+dict for {name entry} $base_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $entry 3] }
+}
+check_placement -verbose
+set new_insts [lmap name [dict keys $movable] { $block findInst $name }]
+foreach corner $corners {
+  puts "eco_c: after repair, $corner setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps (estimated wires)"
+}
+report_progress repair
+
 # Add the spare groups in the free sites
 source $project_dir/eco/c_spares.tcl
 set spare_groups [insert_spare_groups 20]

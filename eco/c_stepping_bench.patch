@@ -739,7 +739,7 @@
      drain();
    endtask
  
-@@ -1470,7 +1934,7 @@
+@@ -1470,11 +1934,12 @@
  
    task automatic read_all();
      logic [31:0] value;
@@ -748,7 +748,12 @@
        ahb_read(a[11:0], value);
    endtask
  
-@@ -1487,6 +1951,7 @@
+   task automatic test_ahb();
++    logic [11:0] read_only [4] = '{REG_ID, REG_STATUS, REG_LOCK_COUNT, REG_MISS_COUNT};
+     logic [31:0] value;
+     int tag;
+     longint h0;
+@@ -1487,6 +1952,7 @@
      note("all ones, read-only writes");
      for (int a = 4; a <= 16; a += 4)
        ahb_write(a[11:0], 32'hffff_ffff);
@@ -756,7 +761,24 @@
      settle();
      read_all();
      ahb_write(REG_ID, 32'h1234_5678);
-@@ -1517,8 +1982,19 @@
+@@ -1494,6 +1960,16 @@
+     ahb_write(REG_LOCK_COUNT, 32'hffff_ffff);
+     ahb_write(REG_MISS_COUNT, 32'hffff_ffff);
+     read_all();
++
++    // Read STATUS in the data phase of each read-only write, where a write that was taken shows image_pending
++    foreach (read_only[r]) begin
++      void'(ahb_issue(OP_WRITE, read_only[r], 32'hffff_ffff));
++      tag = ahb_issue(OP_READ, REG_STATUS, 0);
++      ahb_wait(tag);
++      if (read_result[tag][3] !== 1'b0)
++        fail($sformatf("a write to read-only %03h started a configuration transfer (STATUS %08h)", read_only[r],
++                       read_result[tag]));
++    end
+     for (int a = 4; a <= 16; a += 4)
+       ahb_write(a[11:0], 32'h0);
+     settle();
+@@ -1517,8 +1993,19 @@
      void'(ahb_issue(OP_WRITE, 12'h009, 32'h0000_0f0f));
      void'(ahb_issue(OP_WRITE, 12'h00a, 32'h0000_0f0f));
      void'(ahb_issue(OP_READ, 12'h006, 0));
@@ -777,7 +799,7 @@
      void'(ahb_issue(OP_WRITE, 12'hffc, 32'h0000_0f0f));
      void'(ahb_issue(OP_READ, 12'h808, 0));
      tag = ahb_issue(OP_READ, REG_THRESHOLD, 0);
-@@ -1582,16 +2058,81 @@
+@@ -1582,16 +2069,82 @@
      void'(ahb_issue(OP_WRITE, REG_FORCE, 32'h0, h0 + 5));
      tag = ahb_issue(OP_READ, REG_ID, 0, h0 + 6);
      ahb_wait(tag);
@@ -802,7 +824,7 @@
 +    logic [31:0] lock_count;
 +    logic [31:0] miss_count;
 +
-+    note("COMMAND writes of 0 and COMMAND transfers that are not taken");
++    note("COMMAND writes of 0, an ID write of all ones and COMMAND transfers that are not taken");
 +    stream.channel.swap = !stream.channel.swap;
 +    wait_checks(1);
 +    stream.channel.swap = !stream.channel.swap;
@@ -810,6 +832,7 @@
 +    landings = clear_landings;
 +    ahb_write(REG_COMMAND, 32'h0);
 +    ahb_write(REG_COMMAND, 32'hffff_fffe);
++    ahb_write(REG_ID, 32'hffff_ffff);
 +    void'(ahb_issue(OP_WRITE, REG_COMMAND, 32'h1, 0, 3'b010, 2'b10, 0));
 +    void'(ahb_issue(OP_WRITE, REG_COMMAND, 32'h1, 0, 3'b010, 2'b01));
 +    void'(ahb_issue(OP_WRITE, REG_COMMAND, 32'h1, 0, 3'b010, 2'b00));
@@ -823,9 +846,9 @@
 +    void'(ahb_issue(OP_READ, REG_MISS_COUNT, 0, settled_edge + RESTART_READ_EDGES));
 +    ahb_wait(tag + 1);
 +    if (clear_landings != landings)
-+      fail("a COMMAND write of 0 or a transfer that was not taken carried a clear");
++      fail("a COMMAND write of 0, an ID write or a transfer that was not taken carried a clear");
 +    if (read_result[tag] !== 32'h0000_0001 || read_result[tag + 1] !== 32'h0000_0001)
-+      fail($sformatf("LOCK_COUNT %08h and MISS_COUNT %08h after COMMAND writes without a clear, expected 1 and 1",
++      fail($sformatf("LOCK_COUNT %08h and MISS_COUNT %08h after COMMAND and ID writes without a clear, expected 1 and 1",
 +                     read_result[tag], read_result[tag + 1]));
 +    clear_and_check("clear after the writes of 0");
 +
@@ -860,7 +883,7 @@
    // Reset the core in mid-traffic with configuration writes
  
    task automatic test_resets();
-@@ -1600,6 +2141,7 @@
+@@ -1600,6 +2153,7 @@
      longint fall;
      longint h0;
      int tag;
@@ -868,7 +891,7 @@
      bring_up();
      configure(REG_THRESHOLD, 32'h0000_0405);
      configure(REG_MISS_LIMIT, 3);
-@@ -1619,6 +2161,8 @@
+@@ -1619,6 +2173,8 @@
        @(negedge clk);
      ahb_read(REG_STATUS, value);
      ahb_write(REG_THRESHOLD, 32'h0000_0302);
@@ -877,7 +900,7 @@
      ahb_read(REG_LOCK_COUNT, value);
      ahb_write(REG_MISS_LIMIT, 32'h0000_0002);
      ahb_read(REG_MISS_COUNT, value);
-@@ -1634,6 +2178,11 @@
+@@ -1634,6 +2190,11 @@
        fail($sformatf("first word accepted at edge %0d, rst_n rose before edge %0d", model.first_word_edge, fall + 60));
      settle();
      note("core reset released, image landed");
@@ -889,7 +912,7 @@
      read_all();
  
      // Acquire again with the image written during the reset
-@@ -1671,8 +2220,11 @@
+@@ -1671,8 +2232,11 @@
      if (model.state != LOCKED)
        fail("a fabric reset ended lock");
  
@@ -902,7 +925,7 @@
      fall = core_edges + 2;
      core_fall_at = fall;
      core_rise_at = fall + 4;
-@@ -1683,6 +2235,9 @@
+@@ -1683,6 +2247,9 @@
      expect_lock(h, 800);
      wait_delivered(SUBFRAME_WORDS);
      ahb_read(REG_LOCK_COUNT, value);
@@ -912,7 +935,7 @@
      drain();
    endtask
  
-@@ -1753,6 +2308,18 @@
+@@ -1753,6 +2320,18 @@
      dp_error = 0;
      error_second = 0;
      pending_event = -10;
@@ -931,7 +954,7 @@
      pending_settled = 0;
      pending_need_seen = 0;
      releases_seen = 0;
-@@ -1767,6 +2334,8 @@
+@@ -1767,6 +2346,8 @@
        "sweep":  watchdog_ns = 40000.0;
        "lanes":  watchdog_ns = 12000.0;
        "counts": watchdog_ns = 40000.0;
@@ -940,7 +963,7 @@
        "forced_slip": watchdog_ns = 20000.0;
        default:  watchdog_ns = 8000.0;
      endcase
-@@ -1815,6 +2384,8 @@
+@@ -1815,6 +2396,8 @@
                     sram_names.size(), sram_writes_total, sram_reads_total, sram_read_lead_max));
      if (sram_writes_total == 0)
        fail("no SRAM write was reported");
