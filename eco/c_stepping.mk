@@ -67,7 +67,7 @@ eco_c: eco c_patch
 	$(call stage,eco_c,$(ECO_DIR)/b_stepping.odb $(ECO_DIR)/b_stepping.spef $(C_PATCH) $(C_ECO_SCRIPTS),$(C_ECO_OUTPUTS), \
 	  export FLOW_DIR=$(C_ECO_DIR) ECO_BASE=$(ECO_DIR)/b_stepping.odb ECO_BASE_SPEF=$(ECO_DIR)/b_stepping.spef C_PATCH=$(C_PATCH) && \
 	  rm -f $(C_ECO_DIR)/c_stepping.no_access.txt && \
-	  $(OPENROAD) eco/c_stepping.tcl && \
+	  { $(OPENROAD) eco/c_stepping.tcl || exit 1; } && \
 	  routed=0; \
 	  for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	    echo "eco_c: route attempt $$attempt"; \

@@ -265,10 +265,13 @@ puts "eco_c: [dict size $removed] dead gates swept"
 report_progress patch
 
 # Place the new cells
-# Each starts at the mean place of the cells it connects to, and the
-# legalizer then moves only the new cells.
+# Each starts at the mean place of the placed cells it connects to, over
+# a few rounds so that gates behind other new gates find their place, and
+# the legalizer then moves only the new cells.
 set new_insts [concat [dict values $new_gates] [dict values $new_registers]]
-foreach round {1 2 3} {
+set placed_new {}
+foreach inst [dict values $new_registers] { dict set placed_new [$inst getName] 1 }
+foreach round {1 2 3 4 5} {
   foreach inst [dict values $new_gates] {
     set x 0
     set y 0
@@ -278,7 +281,8 @@ foreach round {1 2 3} {
       if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 24} continue
       foreach other [$net getITerms] {
         set other_inst [$other getInst]
-        if {$other_inst eq $inst || (![dict exists $base_cells [$other_inst getName]] && $round == 1)} continue
+        set other_name [$other_inst getName]
+        if {$other_inst eq $inst || !([dict exists $base_cells $other_name] || [dict exists $placed_new $other_name])} continue
         lassign [$other_inst getLocation] other_x other_y
         incr x $other_x
         incr y $other_y
@@ -288,6 +292,7 @@ foreach round {1 2 3} {
     if {$count} {
       $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
       $inst setPlacementStatus PLACED
+      dict set placed_new [$inst getName] 1
     }
   }
 }
@@ -303,46 +308,6 @@ dict for {name entry} $base_cells {
 }
 check_placement -verbose
 report_progress placement
-
-# Repair the patch's slew and setup
-# Synthesis sized the new gates without wires. Every base cell and every
-# net whose pins did not change is held, so that repair can only buffer
-# and resize the patch. The new cells are then legalized as before.
-estimate_parasitics -placement
-set held_cells 0
-foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held_cells
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $net_pins $name] && [net_terms $net] eq [dict get $net_pins $name]} { $net setDoNotTouch 1 }
-}
-puts "eco_c: $held_cells base cells held for repair"
-repair_design -slew_margin 20 -cap_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100
-foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 } }
-foreach net [$block getNets] { if {[$net isDoNotTouch]} { $net setDoNotTouch 0 } }
-set movable {}
-foreach inst [$block getInsts] {
-  if {![dict exists $base_cells [$inst getName]]} { dict set movable [$inst getName] 1 }
-}
-foreach inst [$block getInsts] {
-  $inst setPlacementStatus [expr {[dict exists $movable [$inst getName]] ? "PLACED" : "LOCKED"}]
-}
-detailed_placement
-dict for {name entry} $base_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $entry 3] }
-}
-check_placement -verbose
-set new_insts [lmap name [dict keys $movable] { $block findInst $name }]
-foreach corner $corners {
-  puts "eco_c: after repair, $corner setup [corner_slack $corner max] ps, hold [corner_slack $corner min] ps (estimated wires)"
-}
-report_progress repair
 
 # Add the spare groups in the free sites
 source $project_dir/eco/c_spares.tcl

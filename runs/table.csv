@@ -35,3 +35,7 @@ r26_drc,tangiero_fa_fast,5249862,DRC seeds 2 and 3 on the r26 GDS (both pass; 14
 r27,tangiero_fa,5249862,clean make signoff --release to GDS from de8650a on three levels (SIGNOFF PASS; release 1.1; same DEF as r19),117.7,0.0,3.9,0,0,7824,15764,56,,r27_release_1_1.rst
 r27,tangiero_fa_b,5249862,ECO to GDS in the same clean make signoff --release (SIGNOFF PASS; release 1.1; same DEF as r19),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%; same DEF as r19),r27_release_1_1.rst
 r27,tangiero_fa_fast,5249862,GDS in the same clean make signoff --release (SIGNOFF PASS; release 1.1; same DEF as r26),10.1,0.0,2.3,0,0,7824,15674,55,,r27_release_1_1.rst
+r28,tangiero_fa,5249862,GDS on this machine (same DEF as release 1.1; no sign-off run),,,,0,,7824,15764,56,,r28_c_stepping_first.rst
+r28,tangiero_fa_b,5249862,B-stepping ECO to GDS (same DEF as release 1.1; no sign-off run),,,,0,,7824,15881,56,,r28_c_stepping_first.rst
+r28,tangiero_fa_fast,5249862,GDS (same DEF as release 1.1; no sign-off run),,,,0,,7824,15674,55,,r28_c_stepping_first.rst
+r28,tangiero_fa_c,C patch on 5249862,functional ECO routed (0 router markers); setup -792.3 ps at SS from scattered patch gates; hold -1.2 ps at FF; no sign-off run,-792.3,-29842.0,-1.2,,0,,,,483 added and 288 removed (0.62%),r28_c_stepping_first.rst
