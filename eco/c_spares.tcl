@@ -188,7 +188,7 @@ proc add_spare_group {block masters grid rows taken_name blocked target} {
   set prefix spare_[expr {($y - $origin_y) / $row_height}]_[expr {($x - $origin_x) / $site_width}]
 
   # Create the cells and tie their inputs
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set centres {}
   dict for {kind master} $masters {
     lassign [dict get $spots $kind] x y orient

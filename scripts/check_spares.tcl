@@ -100,7 +100,7 @@ proc is_tied {net} {
 
 # Names
 set groups {}
-run_check names "spare_<row>_<col>_<kind>, tied by spare_<row>_<col>_tie" {
+run_check names "spare_<row>_<col>_<kind>, tied by spare_<row>_<col>_low" {
   set faults {}
   foreach inst $spares {
     set name [$inst getName]
@@ -112,12 +112,12 @@ run_check names "spare_<row>_<col>_<kind>, tied by spare_<row>_<col>_tie" {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      if {[$net getName] ne "${prefix}_tie"} { lappend faults "$name/[[$iterm getMTerm] getName] is on [$net getName]" }
+      if {[$net getName] ne "${prefix}_low"} { lappend faults "$name/[[$iterm getMTerm] getName] is on [$net getName]" }
     }
   }
   foreach fault [lrange $faults 0 9] { puts "check_spares: $fault" }
   verdict names "[llength $faults] misnamed of [llength $spares] spare cells" \
-    "spare_<row>_<col>_<kind>, tied by spare_<row>_<col>_tie" [expr {![llength $faults]}]
+    "spare_<row>_<col>_<kind>, tied by spare_<row>_<col>_low" [expr {![llength $faults]}]
 }
 
 # Complete groups
