@@ -143,12 +143,12 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - New registers stitched into the nearest chain can join a core chain from the fabric domain, where the hop between asynchronous clocks is untimed and hold is never repaired, and each inserted SDFHx1 inverts the rest of its chain.
      - medium
      - Each new register takes the clock leaf, scan enable and chain position of the register holding bit 22 of its own bus, so it stays in its domain, and the ECO stops if either side of the new hop is a synchronizer's first stage. The scan shift simulation works out each chain's polarity from the database.
-     - The scan shift simulation on the C database and the sign-off's ``crossings`` check in shift mode.
+     - The scan shift simulation on the C database and the sign-off's ``crossings`` check in shift mode. Neither has run to a verdict yet: the first sign-off of the C database (run r29) stopped before ``crossings`` on a netlist naming fault of the spares, and the scan shift simulation was not run on it.
    * - DR-27
      - "Only the patch's nets and the spares' tie nets are routed again" cannot be met, because the router also reroutes untouched nets at a pin-access stop and moves neighbouring nets.
      - medium
      - The target is dropped. Routing is incremental on the B wires, and the run record gives the nets rerouted.
-     - The C run record, with the nets rerouted from the sign-off's ``frozen`` figures.
+     - The C run record. Run r29 rerouted 2,625 nets by the ECO's own count (734 changed nets, the nets of 1,109 base cells beside new ones and one net added at a pin-access stop); the sign-off's ``frozen`` figures are not yet read, because that check stopped on the same naming fault.
    * - DR-28
      - The clear as ``CONTROL`` bit 1: the slave takes 32-bit writes only, so a driver that writes 0x0000_0002 also clears ``enable``, which drops lock and stops delivery.
      - low
