@@ -458,15 +458,23 @@ if {$reference_block ne ""} {
 puts "scan"
 set scan_flops 0
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
+
+  # Set spare flops aside, which stay off the chains with their clock tied
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   if {[string match SDFH* [$master getName]]} {
     incr scan_flops
   } elseif {![string match DFFASRHQN* [$master getName]] && ![string match ICG* [$master getName]]} {
     lappend plain [$inst getName]
   }
 }
+if {$spare_flops} { puts "  note  $spare_flops spare flops set aside" }
 result [expr {![llength $plain]}] "$scan_flops scan flops, [llength $plain] plain flops besides the reset synchronizer[expr {[llength $plain] ? " ([lrange $plain 0 2])" : ""}]"
 result [expr {$scan_flops <= $scan_chains * $scan_chain_limit}] "$scan_flops flops fit $scan_chains chains of $scan_chain_limit"
 if {$scan_stitched} {
