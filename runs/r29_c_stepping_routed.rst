@@ -51,3 +51,9 @@ Sign-off
    ERROR rebuilt      (no C views committed yet)
 
 Each spare group's tie net was named like the group's tie cell (``spare_ROW_SITE_tie``), which the netlist writer keeps and Yosys refuses. The net is now named ``spare_ROW_SITE_low`` (``eco/c_spares.tcl``, and the spare check's naming rule), which takes a new ECO run. The other checks had not ended, so this database has no verdict on timing, power, IR drop, DRC or LVS from the sign-off command.
+
+Own scripts that stopped
+------------------------
+
+- The scan shift simulation did not compile the netlist written from this database, for the same reason: ``'spare_97_47_tie' has already been declared in this scope``. The chains were therefore not flushed on the C database.
+- The floorplan and scan check missed ``9398 scan flops, 72 plain flops besides the reset synchronizer``: the 72 plain flops are the spare flops, which are meant to stay off the chains. The check now sets ``spare_*`` flops aside, and with that it passed on this database (``check_floorplan: all checks met``). It counted 615 to 617 inversions on the core chains and 162 on the fabric chain, two more than the B stepping's 160, which are the two new fabric registers.
