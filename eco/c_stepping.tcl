@@ -125,6 +125,20 @@ proc leaf_segment {net} {
   return $best
 }
 
+# Pick the output of a port's input buffer
+# In the base every input port feeds logic only through its buffer, and
+# sign-off checks that. A port that no old-cone gate read (ahb_hwdata[0]
+# for the new COMMAND bit in run r29) is read behind that buffer too.
+proc port_segment {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+    }
+  }
+  error "port net [$net getName] feeds no buffer"
+}
+
 # Name a new register as the base names its registers
 proc base_register_name {name} {
   set parts [split $name .]
@@ -191,7 +205,9 @@ foreach entry $patch_leaves {
     default { error "leaf kind $kind" }
   }
   if {$net eq "NULL"} { error "leaf $reference has no net" }
-  dict set bit_nets $bit [leaf_segment $net]
+  set segment [leaf_segment $net]
+  if {$kind eq "port" && $segment eq $net} { set segment [port_segment $net] }
+  dict set bit_nets $bit $segment
 }
 
 # Create the gates
@@ -208,6 +224,7 @@ proc bit_net {bit} {
   dict get $bit_nets $bit
 }
 set new_gates {}
+set new_gate_masters {}
 foreach entry $patch_gates {
   lassign $entry name master pins
   set parts [split $name .]
@@ -217,6 +234,7 @@ foreach entry $patch_gates {
   set inst [odb::dbInst_create $block $master_object $inst_name]
   foreach {pin bit} $pins { [$inst findITerm $pin] connect [bit_net $bit] }
   dict set new_gates $inst_name $inst
+  dict set new_gate_masters $inst_name $master
 }
 puts "eco_c: [dict size $new_gates] gates and [dict size $new_registers] registers created"
 
@@ -264,6 +282,21 @@ while {[llength $queue]} {
 puts "eco_c: [dict size $removed] dead gates swept"
 report_progress patch
 
+# Legalize the movable cells with every other cell locked, then give the
+# base cells their own status back
+proc legalize_new_cells {} {
+  global block movable base_cells
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]]} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  dict for {name entry} $base_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $entry 3] }
+  }
+  check_placement -verbose
+}
+
 # Place the new cells
 # Each starts at the mean place of the placed cells it connects to, over
 # a few rounds so that gates behind other new gates find their place, and
@@ -298,16 +331,89 @@ foreach round {1 2 3 4 5} {
 }
 set movable {}
 foreach inst $new_insts { dict set movable [$inst getName] 1 }
-foreach inst [$block getInsts] {
-  if {![dict exists $movable [$inst getName]]} { $inst setPlacementStatus LOCKED }
+legalize_new_cells
+report_progress placement
+
+# Repair the slew of what the patch changed
+# The patch's gates keep synthesis's small drives and buffers, and base
+# drivers that now feed new gates carry more load: run r29 left 65 pins
+# over the 100 ps limit on such nets. Every net whose pins did not change
+# is marked dont_touch for the repair, so that repair_design buffers only
+# new and changed nets, timed with placement estimates for every wire. A
+# base cell that it resizes gets its own size back, since a larger base
+# cell would need to move; a dont_touch mark on base cells would also bar
+# their pins from the new buffers (RSZ-3006). The margin covers the
+# detours of the route. New buffers take an eco_c_ name under the unit of
+# the net's driver and are legalized with the base locked, and the marks
+# are taken off again.
+set repair_slew_margin_pct 20
+proc changed_net {net} {
+  global net_pins
+  set name [$net getName]
+  expr {![dict exists $net_pins $name] || [net_terms $net] ne [dict get $net_pins $name]}
 }
-detailed_placement
+proc changed_slew_violations {} {
+  sta::with_output_to_variable report { report_check_types -max_slew -violators }
+  set nets {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ![[sta::sta_to_db_net $net] isDoNotTouch]} { dict set nets [get_full_name $net] 1 }
+  }
+  dict keys $nets
+}
+set marked_nets {}
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[changed_net $net]} {
+    incr open_nets
+  } else {
+    $net setDoNotTouch 1
+    lappend marked_nets $net
+  }
+}
+estimate_parasitics -placement
+puts "eco_c: before repair, [llength [changed_slew_violations]] of $open_nets changed nets over the slew limit with placement estimates"
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
+set restored 0
 dict for {name entry} $base_cells {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $entry 3] }
+  if {$inst eq "NULL" || [[$inst getMaster] getName] eq [lindex $entry 0]} continue
+  $inst swapMaster [$database findMaster [lindex $entry 0]]
+  incr restored
 }
-check_placement -verbose
-report_progress placement
+set repair_count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] || [dict exists $movable $name]} continue
+  set unit ""
+  foreach iterm [$inst getITerms] {
+    if {$unit ne ""} break
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [regexp {^(.*)/[^/]+$} [[$other getInst] getName] -> unit]} break
+      }
+    }
+  }
+  set new_name [expr {$unit eq "" ? "" : "$unit/"}]eco_c_repair_$repair_count
+  if {[$block findInst $new_name] ne "NULL" || ![$inst rename $new_name]} { error "cannot name the repair cell $name $new_name" }
+  incr repair_count
+  lappend new_insts $inst
+  dict set movable $new_name 1
+}
+set resized_new 0
+dict for {name inst} $new_gates {
+  if {[[$inst getMaster] getName] ne [dict get $new_gate_masters $name]} { incr resized_new }
+}
+puts "eco_c: repair_design added $repair_count cells and resized $resized_new new gates; $restored base resizes undone"
+legalize_new_cells
+estimate_parasitics -placement
+set left [changed_slew_violations]
+puts "eco_c: after repair, [llength $left] changed nets over the slew limit with placement estimates[expr {[llength $left] ? ": [join [lrange $left 0 9] { }]" : ""}]"
+foreach net $marked_nets { $net setDoNotTouch 0 }
+report_progress repair
 
 # Add the spare groups in the free sites
 source $project_dir/eco/c_spares.tcl
