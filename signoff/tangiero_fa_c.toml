@@ -28,9 +28,15 @@ keep = ["pins", "pin_order", "outline"]
 reason = "the C stepping adds the counter clear and the spare cells to the routed B-stepping database"
 
 # ECO size, spare cells aside
+# The frozen check counts the spare cells among the cells added, and no
+# figure of the run counts them apart, so the 576 spare cells (72 groups
+# of inverter, buffer, NAND2, NOR2, AOI21, XOR2, flop and tie cell that
+# eco/c_spares.tcl places, counted by make check_spares) are taken off by
+# number. The base count is the B stepping's placed cells, taps, fill and
+# decap aside.
 [[goal]]
 figure = "eco_changed_cells_pct"
-value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
+value = "100 * (cells_added - 576 + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 1
 
 # Hand-off views, written by make views from the C database
