@@ -143,12 +143,12 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - New registers stitched into the nearest chain can join a core chain from the fabric domain, where the hop between asynchronous clocks is untimed and hold is never repaired, and each inserted SDFHx1 inverts the rest of its chain.
      - medium
      - Each new register takes the clock leaf, scan enable and chain position of the register holding bit 22 of its own bus, so it stays in its domain, and the ECO stops if either side of the new hop is a synchronizer's first stage. The scan shift simulation works out each chain's polarity from the database.
-     - The scan shift simulation on the C database and the sign-off's ``crossings`` check in shift mode. Neither has run to a verdict yet: the first sign-off of the C database (run r29) stopped before ``crossings`` on a netlist naming fault of the spares, and the scan shift simulation was not run on it.
+     - The scan shift simulation on the C database of run r30: all 16 chains flush and carry their patterns, with 615 to 617 inversions on the core chains and 162 on the fabric chain. The sign-off's ``crossings`` check passed on the same database (run r30); in shift mode it notes that it only shifts scan chains and was not searched, so the chain hops rest on the scan shift simulation.
    * - DR-27
      - "Only the patch's nets and the spares' tie nets are routed again" cannot be met, because the router also reroutes untouched nets at a pin-access stop and moves neighbouring nets.
      - medium
      - The target is dropped. Routing is incremental on the B wires, and the run record gives the nets rerouted.
-     - The C run record. Run r29 rerouted 2,625 nets by the ECO's own count (734 changed nets, the nets of 1,109 base cells beside new ones and one net added at a pin-access stop); the sign-off's ``frozen`` figures are not yet read, because that check stopped on the same naming fault.
+     - The C run record. Run r30 routed 2,663 nets by the ECO's own count (764 changed nets, the nets of 1,119 base cells beside new ones and one net added at a pin-access stop), and the sign-off's ``frozen`` figures give 1,089 cells added (576 of them spares), 288 removed, 0 resized, 0 moved and 2,620 nets rerouted.
    * - DR-28
      - The clear as ``CONTROL`` bit 1: the slave takes 32-bit writes only, so a driver that writes 0x0000_0002 also clears ``enable``, which drops lock and stops delivery.
      - low

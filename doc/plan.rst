@@ -592,9 +592,10 @@ ECO
 1. ``make c_synth`` synthesizes the patched RTL with the A stepping's settings.
 2. ``eco/c_patch.py`` flattens that netlist and walks the fan-in cone of every register whose next state changed (``eco/c_registers.txt``: the 48 counter bits, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` bits 8 and 9, ``image_write`` and the three new registers) back to registers, ports and the two reset nets.
 3. ``eco/c_stepping.tcl`` copies those gates into the database, joins each leaf where the old cone read it (after the same buffers and hold cells), moves the changed registers' D pins to the new cones and sweeps the gates that are left without load. The new registers are SDFHx1 scan flops of the flavour that synthesis chose. Each takes the clock leaf and scan enable of the register holding bit 22 of the same bus, and joins that register's chain just ahead of it, so it stays in its own clock domain and away from every synchronizer. The scan shift simulation works out each chain's polarity from the database, so the extra inversion needs no setting.
-4. The new cells start at the mean place of the cells they connect to and are legalized with every B cell locked. No B cell moves.
-5. The spare groups are placed in the free sites (Spare cells).
-6. Global routing is incremental, the wires of every net whose pins changed are removed, and ``eco/c_stepping_route.tcl`` routes them beside the kept wires, fills the rows and extracts the result.
+4. The new cells start at the mean place of the cells they connect to and are legalized with every B cell locked. No B cell moves. A port that no old-cone gate read is joined behind its input buffer, as every port is in the base.
+5. ``repair_design`` mends the slew of what the patch changed, with placement estimates and a 20% margin: every net whose pins did not change is marked ``dont_touch`` for it, any base cell that it resizes gets its own size back, and the new buffers are legalized with the B cells locked. Synthesis drives the patch's fan-out with small gates and buffers, and base drivers that feed new gates carry more load: without this step run r29 had 65 pins over the 100 ps limit.
+6. The spare groups are placed in the free sites (Spare cells).
+7. Global routing is incremental, the wires of every net whose pins changed are removed, and ``eco/c_stepping_route.tcl`` routes them beside the kept wires, fills the rows and extracts the result.
 
 The record of each run gives the cells added, removed and resized, and the nets rerouted, from the sign-off's ``frozen`` figures. The patch, spares aside, must change at most 1% of the B stepping's instances.
 
