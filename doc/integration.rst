@@ -7,7 +7,7 @@ The block passed its sign-off in run r13 (RTL commit 5249862, flow commit 12b449
 
 A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built from the same RTL, with the same cycle counts, at a core clock of 714.3 ps. It serves a DSP whose clock rises with its symbol rate, so the line keeps the share of valid cycles that the specification gives at 1.125 GHz, 83%. At 1.4 GHz the block takes 716.8 Gb/s at one word a cycle. Delivery from the sub-frame in which the alignment word was first seen needs at least 75.5% valid cycles (Tangiero-FA specification, section Buffer and delivery), which at 1.4 GHz is a line of about 541 Gb/s. On a slower line the block delivers from the next sub-frame. A 1.4 GHz clock on a 480 Gb/s line gives 67% valid cycles and is therefore outside the grade. The grade is not part of release 1.0. It passed its sign-off in run r26, with the worst setup slack +10.1 ps at SS and the worst hold slack +2.3 ps at FF. Release 1.1 is commit de8650a: in run r27, one clean ``make signoff`` with the release bars from a fresh clone of it, all three levels passed their sign-off and every own script, the A and B steppings with the layouts and views of release 1.0 and the grade with those of r26.
 
-The C stepping (level ``tangiero_fa_c``) is a functional ECO of the routed B database that adds ``COMMAND.clear_counts`` (register map 2.0) and spare cells. It passed its sign-off on the development build in run r30, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF under the B stepping's 10 ps of hold uncertainty. It is not yet part of a release.
+The C stepping (level ``tangiero_fa_c``) is a functional ECO of the routed B database that adds ``COMMAND.clear_counts`` (register map 2.0) and spare cells. It passed its sign-off on the development build in run r30, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF under the B stepping's 10 ps of hold uncertainty. Release 1.2 is commit a403042: in run r31, one clean ``make signoff`` with the release bars from a fresh clone of it, all four levels passed their sign-off and every own script, the A and B steppings and the grade with the layouts and views of release 1.1 and the C stepping with those of r30.
 
 Views
 -----

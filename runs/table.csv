@@ -40,4 +40,8 @@ r28,tangiero_fa_b,5249862,B-stepping ECO to GDS (same DEF as release 1.1; no sig
 r28,tangiero_fa_fast,5249862,GDS (same DEF as release 1.1; no sign-off run),,,,0,,7824,15674,55,,r28_c_stepping_first.rst
 r28,tangiero_fa_c,C patch on 5249862,functional ECO routed (0 router markers); setup -792.3 ps at SS from scattered patch gates; hold -1.2 ps at FF; no sign-off run,-792.3,-29842.0,-1.2,,0,,,,483 added and 288 removed (0.62%),r28_c_stepping_first.rst
 r29,tangiero_fa_c,C patch on 5249862,functional ECO routed (0 router markers); own ECO checks and spare check pass; sign-off stopped at equiv (tie net named as its cell),2.2,0.0,4.1,,0,,,,483 added and 288 removed (0.62%),r29_c_stepping_routed.rst
-r30,tangiero_fa_c,C patch on 5249862,SIGNOFF PASS on the development build (30 checks; --record); slew repaired before the route; own scripts pass; 142 of 325 DRC windows over three draws,32.3,0.0,4.0,,0,,10045,56,513 added and 288 removed (0.705% by the sign-off goal),r30_c_stepping_signoff.rst
+r30,tangiero_fa_c,C patch on 5249862,SIGNOFF PASS on the development build (30 checks; --record); slew repaired before the route; own scripts pass; 142 of 325 DRC windows over three draws,32.3,0.0,4.0,,0,,,,513 added and 288 removed (0.705% by the sign-off goal),r30_c_stepping_signoff.rst
+r31,tangiero_fa,5249862,release 1.2: SIGNOFF PASS with --release (same DEF as release 1.1),117.7,0.0,3.9,0,0,7824,15764,56,,r31_release_1_2.rst
+r31,tangiero_fa_b,5249862,release 1.2: SIGNOFF PASS with --release (same DEF as release 1.1),111.6,0.0,2.9,0,0,7824,15881,56,1336 changed (1.75%; same DEF as release 1.1),r31_release_1_2.rst
+r31,tangiero_fa_fast,5249862,release 1.2: SIGNOFF PASS with --release (same DEF as release 1.1),10.1,0.0,2.3,0,0,7824,15674,55,,r31_release_1_2.rst
+r31,tangiero_fa_c,C patch on 5249862,release 1.2: SIGNOFF PASS with --release (same DEF as r30),32.3,0.0,4.0,,0,,,,513 added and 288 removed (0.705% by the sign-off goal),r31_release_1_2.rst
