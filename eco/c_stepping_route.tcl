@@ -55,16 +55,12 @@ foreach name [dict keys $rerouted] {
 }
 puts "eco_c: [dict size $rerouted] nets to route[expr {$whole_block ? { (whole block)} : {}}]"
 
-# Pick the router's threads
-# Routing beside the kept wires took the router past 26 GB at 8 threads on
-# this block, so 8 threads are used only with 30 GB available.
-set channel [open /proc/meminfo]
-regexp {MemAvailable:\s+([0-9]+) kB} [read $channel] -> available_kb
-close $channel
-set route_threads [expr {$available_kb >= 30 * 1048576 ? 8 : 6}]
-if {[info exists ::env(ECO_ROUTE_THREADS)]} { set route_threads $::env(ECO_ROUTE_THREADS) }
-puts [format "eco_c: %.1f GB available, routing with %d threads" [expr {$available_kb / 1048576.0}] $route_threads]
-set_thread_count $route_threads
+# Route with the level's pinned thread count
+# The router's result was seen to be the same at 6 and 8 threads on this
+# block, but that is not assured, so the count never follows the free
+# memory. At 8 threads the route needs up to 26 GB, which make signoff
+# leaves it.
+puts "eco_c: routing with $threads threads"
 report_progress load
 
 # Route the changed nets
@@ -85,7 +81,6 @@ if {[catch {tee -file $route_log $route_command} message]} {
   report_progress failed_route
   exit 1
 }
-set_thread_count $threads
 report_progress detailed_route
 
 check_antennas -report_file $build_dir/$result.antenna.rpt
