@@ -185,6 +185,7 @@ signoff_early:
 # Hand-off views
 include eco/eco.mk
 include eco/c_stepping.mk
+include eco/d_stepping.mk
 include flow/views.mk
 
 # Continuous integration
