@@ -157,7 +157,7 @@ Each of the sixteen lanes stores its 32 bits of every valid word in its own SRAM
 Register map
 ------------
 
-Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes.
+Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes. The table gives register map 1.0, and maps 2.0 and 2.1 change it as described in their own sections.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +172,8 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
      - ``ID``
      - RO
      - 31:0
-     - 0x46410100
-     - Block identifier and version
+     - 0x46410100 in map 1.0
+     - Block identifier and register map. Each map returns its own value (Telling the steppings apart).
    * - 0x004
      - ``CONTROL``
      - RW
@@ -217,7 +217,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
      - 0
      - Sub-frames missed while locked, the miss that ends lock included, saturating
 
-``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames. The counters are cleared by a core reset, and in the C stepping also by ``COMMAND.clear_counts``.
+``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames. The counters are cleared by a core reset, and from map 2.0 on also by ``COMMAND.clear_counts``.
 
 ``STATUS.image_pending`` is 1 from a write to any RW register, or from the end of either reset, until the transfer that carries the new image has been acknowledged by the core. Poll it to know when a setting has taken effect. While the core is in reset it reads 0 with the other fields, and it reads 1 from the end of the core reset until the image has landed.
 
@@ -286,10 +286,121 @@ To read counters that start from the clear:
    * - A clear and a core reset
      - The core reset clears the counters itself. A clear that is still pending lands with the image after the core reset, before the lock unit can lock.
 
+Register map 2.1 (D stepping)
+-----------------------------
+
+The D stepping (``tangiero_fa_d``) implements register map 2.1. It is map 2.0 with a new identifier and an ERROR response to a write to a read-only register. Map 2.0 takes such a write with OKAY and ignores it, which hides a driver's address faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Map 1.0 (A, B, grade)
+     - Map 2.0 (C)
+     - Map 2.1 (D)
+   * - Read of ``ID`` (0x000)
+     - 0x46410100
+     - 0x46410200
+     - 0x46410201
+   * - Read of ``STATUS``, ``LOCK_COUNT`` or ``MISS_COUNT`` (0x014 to 0x01C)
+     - As in Register map
+     - As in Register map
+     - As in Register map
+   * - Write to ``ID``, ``STATUS``, ``LOCK_COUNT`` or ``MISS_COUNT``
+     - OKAY, ignored
+     - OKAY, ignored
+     - ERROR, ignored
+   * - Read or write of ``CONTROL`` to ``FORCE`` (0x004 to 0x010)
+     - As in Register map
+     - As in Register map
+     - As in Register map
+   * - Read of ``COMMAND`` (0x020)
+     - ERROR
+     - 0, OKAY
+     - 0, OKAY
+   * - Write to ``COMMAND``
+     - ERROR
+     - ``clear_counts``, OKAY
+     - ``clear_counts``, OKAY
+   * - Address 0x024 and above, size other than 32 bits, or address bits 1:0 not zero
+     - ERROR
+     - ERROR
+     - ERROR
+
+In map 2.1 a write to ``ID`` (0x000), ``STATUS`` (0x014), ``LOCK_COUNT`` (0x018) or ``MISS_COUNT`` (0x01C) gets the two-cycle ERROR response and changes nothing. It starts no configuration transfer, and ``STATUS.image_pending`` does not rise. Reads of these registers are unchanged, and a read of ``COMMAND`` still returns 0 with OKAY. Every other address and size behaves as in map 2.0, and the ERROR cases of map 2.0 keep their response.
+
+From map 2.1 on, ``ID`` is defined by fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 31:16
+     - 0x4641 for this block
+   * - 15:8
+     - Register map
+   * - 7:0
+     - Revision of the map
+
+Compare bits 31:8 to find the map, and read bits 7:0 for its revision. The values of the earlier maps read the same way, so the A stepping is map 1.0, the C stepping 2.0 and the D stepping 2.1.
+
+A map 2.0 driver runs unchanged on the D stepping if it never writes a read-only register and finds ``COMMAND`` by bits 31:8 of ``ID`` or by probing 0x020. A driver that compares all 32 bits of ``ID`` with 0x46410200 must accept 0x46410201 as well.
+
+In map 2.1 a write to a read-only register meets other requests as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Presented in the data phase of a read
+     - The read completes with its data and OKAY. The write is taken at the end of that cycle and gets ERROR.
+   * - Presented in the data phase of a write
+     - The write completes with OKAY and takes effect, and starts its configuration transfer as usual. The read-only write gets ERROR and adds nothing to that transfer.
+   * - Followed by a read
+     - The read is taken at the end of the second ERROR cycle and served as usual. A read of the register that was written shows no trace of the write.
+   * - Followed by a write
+     - The write is taken at the end of the second ERROR cycle and takes effect as usual.
+   * - Presented in the first cycle of an earlier ERROR response, of any cause
+     - Not taken at the end of that cycle, because ``ahb_hready`` is low. The master either cancels it, as AHB-Lite allows after an ERROR, or holds it into the second cycle, where the next case applies.
+   * - Presented in the second cycle of an earlier ERROR response
+     - Taken at the end of that cycle, and gets its own two-cycle ERROR response. ``ahb_hresp`` is then high for four cycles in a row.
+   * - As a beat of a burst
+     - The beats are single transfers, and those before it complete. After the ERROR the master may cancel the rest of the burst or go on, and each beat that it issues is served on its own.
+   * - While the fabric is in reset
+     - Ignored, with ``ahb_hreadyout`` high and OKAY, like every other transfer.
+   * - While the core is in reset
+     - The fabric answers as usual, with ERROR.
+   * - In the first cycle after either reset ends
+     - Taken, and gets ERROR. After a fabric reset this is the transfer sampled at the first edge with ``hresetn`` high. ``STATUS.image_pending`` follows only the image that the end of the reset sends.
+   * - In scan shift
+     - Not served. The fabric's flops, the bus outputs among them, form the scan chains, so ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` carry scan data and every register is undefined. Functional transfers need ``test_mode`` and ``scan_en`` low. A fabric reset makes the registers defined again, and the lock state and counters need a core reset.
+   * - Beside a configuration transfer, a status update or a pending ``COMMAND`` clear
+     - Each goes on as it would without the write, so the order is free.
+
 Telling the steppings apart
 ---------------------------
 
-Read ``ID``. 0x46410200 is the C stepping, with ``COMMAND``. 0x46410100 is the A stepping, the B stepping or the 1.4 GHz grade, none of which has ``COMMAND``. Software cannot tell these three apart, because the B stepping is a timing revision of the A stepping with the same logic and the grade is the same RTL built for a faster clock. Take the part's grade and stepping from the chip's own identification. Where a driver must detect the command without ``ID``, a write to 0x020 that gets the ERROR response marks map 1.0.
+Read ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Map
+     - Level
+   * - 0x46410100
+     - 1.0
+     - A stepping (``tangiero_fa``), B stepping (``tangiero_fa_b``) or 1.4 GHz grade (``tangiero_fa_fast``)
+   * - 0x46410200
+     - 2.0
+     - C stepping (``tangiero_fa_c``)
+   * - 0x46410201
+     - 2.1
+     - D stepping (``tangiero_fa_d``)
+
+Maps 2.0 and 2.1 have ``COMMAND`` and map 1.0 does not. Software cannot tell the A stepping, the B stepping and the grade apart, because the B stepping is a timing revision of the A stepping with the same logic and the grade is the same RTL built for a faster clock. Take the part's grade and stepping from the chip's own identification. On the bus the C and D steppings differ only in ``ID`` and in the response to a write to a read-only register. Where a driver must detect the command without ``ID``, a write to 0x020 that gets the ERROR response marks map 1.0.
 
 Bus behaviour
 -------------
@@ -300,9 +411,10 @@ These transfers get a two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb
 
 - ``ahb_hsize`` other than 32 bits,
 - an address with bits 1:0 not zero,
-- an address of 0x020 or above (0x024 or above in the C stepping).
+- an address of 0x020 or above in map 1.0, or of 0x024 or above in maps 2.0 and 2.1,
+- in map 2.1, a write to a read-only register (``ID``, ``STATUS``, ``LOCK_COUNT`` or ``MISS_COUNT``).
 
-A write to a read-only register is ignored with an OKAY response.
+In maps 1.0 and 2.0 a write to a read-only register is ignored with an OKAY response.
 
 Where requests meet
 -------------------
@@ -326,6 +438,8 @@ Where requests meet
      - Taken normally.
    * - A transfer while the fabric is in reset
      - Ignored, with ``ahb_hreadyout`` high and OKAY.
+   * - A fabric reset that takes effect during an ERROR response
+     - The response ends at that edge. ``ahb_hreadyout`` is high with OKAY from then until the release.
    * - A fabric reset during a configuration transfer
      - The core keeps the image it had or takes the complete snapshot in flight, never a mixture. The reset values are sent next.
    * - Two valid candidates in one word
