@@ -603,3 +603,204 @@ Spare cells
 ~~~~~~~~~~~
 
 A spare group holds an INVx1, a BUFx2, a NAND2x1, a NOR2x1, an AOI21x1, an XOR2x1 and a DFFHQNx1, all RVT, and one TIELOx1 that drives every input of the group, the flop's clock and data included. Outputs stay open. The flop is not a scan flop and is on no chain, and with its clock tied it is no clock sink. Instances are named ``spare_ROW_SITE_KIND`` after the core row and site of the group's flop, and are placed FIXED in free sites. One group goes to each 20 um tile of the core that holds standard cells, beside the tile's cell nearest to its centre, and a cell still farther than 20 um from every member of a group gets a group of its own. ``scripts/check_spares.tcl`` measures the groups on the final database: every group complete, every input tied, every spare fixed, every standard cell within 20 um of every member of one group, and the spares at most 2% of the standard-cell area.
+
+Setup margin behind the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset leaves ``u_core_reset`` as ``core_reset``, the inverted output of the retiming register ``retime_stage2``, and reaches the core as a synchronous reset through a tree of 63 buffers and inverters up to ten levels deep. The tree ends at 512 gate inputs in eight units, most of them in ``u_buffer_ctrl`` (232) and ``u_input`` (121). The C patch joins the counter clear to one leaf of this tree, ``u_lock/wire17559``, so the next state of the 48 counter bits now passes through the whole tree and then through the clear decode. Every figure in this section is from the run r30 database, which run r31 rebuilt byte for byte, timed at SS in func mode with the B constraints and the sign-off's own SS parasitics. The ECO's extraction gives the same figures to 0.1 ps.
+
+The worst setup path runs from ``retime_stage2`` to ``u_lock/lost[12]`` with +32.3 ps of slack, on the release edge of the reset. Every endpoint under +111 ps is a counter bit, and the first other endpoint is a ``u_search`` register at +111.5 ps, the B stepping's worst endpoint. The launch clock reaches ``retime_stage2`` at 332.0 ps on ``clkbuf_leaf_240_clk_trunk_regs``, close to the latest sink of the tree. The capture clock reaches ``lost[12]`` at 272.0 ps early (315.3 ps late) on ``clkbuf_leaf_171_clk_trunk_regs``, and the two paths share the tree down to ``clkbuf_0_clk_trunk_regs``, which gives back 22.3 ps of reconvergence pessimism. The capture end therefore sees 37.7 ps less clock than the launch end. With 25.0 ps of uncertainty and a setup time of 31.7 ps, the data must arrive by 1126.5 ps and arrives at 1094.2 ps.
+
+The 547.1 ps from the launch clock pin to the output of ``u_lock/wire17559`` are 67.5 ps of clock to output, 54.6 ps in the two reset gates and 425.0 ps in the eight tree stages (359.3 ps in the cells and 65.8 ps in 395 um of wire, a third of it on ``net8321``). The clear decode behind the tree adds 215.1 ps. In the B database, timed with its own extraction, the same trunk ended in an AO21 and a NOR2 (64.6 ps), and its worst path through the trunk had +181.8 ps, so the C change took 149.5 ps of the trunk's margin. Delays include the 5% late derate, and L and R in the table stand for the LVT and RVT flavours. The last column gives the extra capacitance on the stage's output net, placed at the driver, that makes the first of two limits fail: setup at SS on a path through the stage (S) or the 100 ps slew limit on a pin of the net (T).
+
+.. list-table:: Worst setup path at SS (run r30 database)
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Delay (ps)
+     - Fan-out
+     - Net (um)
+     - Wire (ps)
+     - Slew (ps)
+     - Arrival (ps)
+     - Added load (fF)
+   * - ``retime_stage2`` CLK to QN
+     - SDFHx1 (L)
+     - 67.5
+     - 2
+     - 2.2
+     - 0.1
+     - 34.5
+     - 399.6
+     - 
+   * - ``u_core_reset/_4_``
+     - NOR2x1 (R)
+     - 31.0
+     - 1
+     - 0.5
+     - 0.2
+     - 37.5
+     - 430.8
+     - 
+   * - ``u_core_reset/_6_``
+     - NOR2x2 (L)
+     - 23.2
+     - 1
+     - 23.5
+     - 2.2
+     - 29.5
+     - 456.3
+     - 9.7 S
+   * - ``place8321``
+     - BUFx5 (L)
+     - 44.8
+     - 4
+     - 132.1
+     - 13.8
+     - 60.2
+     - 514.8
+     - 15.6 T
+   * - ``place8320``
+     - BUFx5 (L)
+     - 47.1
+     - 2
+     - 43.4
+     - 10.7
+     - 45.7
+     - 572.6
+     - 22.9 S
+   * - ``wire16671``
+     - BUFx12f (R)
+     - 40.5
+     - 4
+     - 61.8
+     - 8.4
+     - 32.6
+     - 621.5
+     - 41.9 S
+   * - ``place8319``
+     - BUFx5 (L)
+     - 38.9
+     - 3
+     - 51.8
+     - 10.6
+     - 42.6
+     - 671.0
+     - 23.1 S
+   * - ``place8318``
+     - BUFx5 (L)
+     - 53.8
+     - 18
+     - 31.8
+     - 5.2
+     - 48.2
+     - 729.9
+     - 17.7 T
+   * - ``place8317``
+     - BUFx5 (L)
+     - 56.2
+     - 17
+     - 35.0
+     - 12.7
+     - 64.3
+     - 798.8
+     - 10.0 T
+   * - ``place8314``
+     - BUFx10 (L)
+     - 44.1
+     - 5
+     - 15.4
+     - 2.2
+     - 20.5
+     - 845.2
+     - 39.9 S
+   * - ``u_lock/wire17559``
+     - BUFx16f (R)
+     - 33.9
+     - 3
+     - 5.7
+     - 1.0
+     - 12.8
+     - 880.2
+     - 54.2 S
+   * - ``u_lock/eco_c__1156_``
+     - NOR2x2 (R)
+     - 29.6
+     - 7
+     - 6.1
+     - 0.3
+     - 54.1
+     - 910.1
+     - 5.9 S
+   * - ``u_lock/eco_c__1157_``
+     - INVx1 (R)
+     - 35.4
+     - 3
+     - 5.8
+     - 0.4
+     - 38.2
+     - 945.9
+     - 3.8 T
+   * - ``u_lock/eco_c__1158_``
+     - BUFx2 (L)
+     - 51.9
+     - 10
+     - 14.0
+     - 1.7
+     - 52.2
+     - 999.4
+     - 5.2 T
+   * - ``u_lock/eco_c__1159_``
+     - BUFx2 (L)
+     - 57.5
+     - 10
+     - 7.5
+     - 1.5
+     - 58.4
+     - 1058.4
+     - 3.8 T
+   * - ``u_lock/eco_c__1265_``
+     - AOI21x1 (R)
+     - 35.5
+     - 1
+     - 5.1
+     - 0.3
+     - 41.2
+     - 1094.2
+     - 
+
+Wire, slew and arrival are taken at the input of the next stage on the path, and the last row's at the D pin of ``lost[12]``. A load of the tree averages 0.50 fF of pin and 0.39 fF of wire, so 1 fF is about one more gate input nearby.
+
+A later change in the core domain behind the reset has 32.3 ps for any delay that it adds on the trunk from ``core_reset`` to ``u_lock/wire17559`` or in the clear decode, because every one of those stages is on the worst path. Off the trunk, the least slack through a tree stage is +178.5 ps (the C branch ``u_lock/eco_c__1030_``) and the least through a base stage +188.5 ps (``place8313`` and ``u_buffer_ctrl/place8312``). Loads are tighter. On the trunk, ``core_reset`` takes 9.7 fF before setup fails and ``place8317`` 10.0 fF before its net reaches 100 ps. The clear decode takes 3.8 to 5.9 fF on each of its four nets, about four gate inputs. Off the trunk, the slew limit comes before setup on every one of the 55 tree nets, and 23 of them take less than 6 fF: the sixteen lane-buffer inverters (``gen_lane[*].u_lane_buffer/_779_``, 4.1 to 5.9 fF), ``u_input/place7762`` (3.7 fF), ``u_buffer_ctrl/place8311``, ``place8316``, ``u_cdc/place7757``, ``u_buffer_ctrl/_1360_``, ``u_input/_1565_`` and ``place8315`` (4.5 to 5.1 fF). If you need the reset in new logic, take it from a tree net with room, outside the trunk and the clear decode, or drive the new loads through a buffer of their own. Each figure moves one net at a time, and a load far down a net adds wire resistance that these figures leave out, so a real change must be timed again.
+
+Frozen items of the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The C sign-off's ``[frozen]`` table keeps ``pins``, ``pin_order`` and ``outline`` against the B database. Placement and the clock tree are held by ``scripts/check_eco.tcl`` in ``make eco_c_check``, which judges changes by kind. No base cell may move (``ECO_MOVE_LIMIT_UM=0``), a removed base cell is noted, the spares are left out by one pattern (``spare_*``), and a register that joins an existing clock leaf is allowed (``ECO_NEW_SINKS=1``). Any other cell that joins or leaves a clock network fails, clock buffers, inverters and gates included, and a resized clock cell is noted.
+
+The sign-off's ``frozen.except`` takes names, as the failure prints them, with ``*`` as the only wildcard, and one list serves every kept item. An entry that matches no change fails the ``listed`` item. The table below gives the ``frozen`` group of the sign-off command (1.6d) on the run r30 database, with ``placement`` and ``clock_tree`` added to ``keep``, in scratch copies of the configuration. Without exceptions, ``placement`` fails on the 288 gates that the ECO swept (260 in ``u_lock``, 22 in ``u_regs`` and 6 in ``u_cdc``, printed as ``u_cdc._0822_ (removed)``). ``clock_tree`` fails on 75 cells: the 72 spare flops, which the item counts as added although their clock pins are tied low, and the three new registers ``u_cdc.cfg_image[23]$_SDFF_PP0_``, ``u_cdc.config_snapshot[23]$_DFFE_PP_`` and ``u_regs.image[23]$_SDFF_PP0_``.
+
+.. list-table:: ``frozen`` on the run r30 database with placement and clock tree kept
+   :header-rows: 1
+
+   * - ``except``
+     - ``placement``
+     - ``clock_tree``
+   * - None
+     - Fails, 288 removed
+     - Fails, 75 added
+   * - ``spare_*_dff`` and the 288 swept gates by name
+     - Passes
+     - Fails, the 3 new registers
+   * - The above and the 3 registers by name (292 entries)
+     - Passes
+     - Passes
+   * - ``spare_*_dff``, ``u_cdc._*``, ``u_lock._*``, ``u_regs._*``
+     - Fails, 5 placement buffers in ``u_lock`` (``place7186`` and others)
+     - Fails, the 3 new registers
+   * - ``spare_*_dff``, ``u_cdc.*``, ``u_lock.*``, ``u_regs.*``
+     - Passes
+     - Passes
+
+The items can thus express the C change, but only in one of two forms. The first lists the swept gates and the new registers one by one. The swept gates carry synthesis names like those of the gates kept beside them, and five are placement buffers, so no pattern narrower than a unit selects them, and the list holds only for one result of the patch and the sweep. The second exempts whole units, which takes the 2,238 B cells of ``u_lock``, ``u_cdc`` and ``u_regs`` out of both items, so a moved cell or an added clock cell there would pass. The own check holds every base cell without a list, so the sign-off keeps only the items that the ECO leaves unchanged. The ``frozen`` figures (1,089 cells added, 288 removed, 0 resized, 0 moved, 2,620 nets rerouted) do not depend on ``keep``, and the ECO-size goal reads them in every run.
