@@ -193,6 +193,8 @@ ci:
 	signoff run signoff/tangiero_fa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) --no-print-directory c_sources
 	signoff run signoff/tangiero_fa_c.toml --only lock,design,bench --out build/signoff/ci_function_c
+	$(MAKE) --no-print-directory d_sources
+	signoff run signoff/tangiero_fa_d.toml --only lock,design,bench --out build/signoff/ci_function_d
 	$(MAKE) --no-print-directory four_state
 	$(MAKE) --no-print-directory ci_flow
 
@@ -215,6 +217,8 @@ ci_flow: scan_stitch
 	  --out build/signoff_early_fast
 	$(MAKE) --no-print-directory c_synth
 	signoff run signoff/tangiero_fa_c.toml --early $(C_SYNTH_NETLIST) --out build/signoff_early_c
+	$(MAKE) --no-print-directory d_synth
+	signoff run signoff/tangiero_fa_d.toml --early $(D_SYNTH_NETLIST) --out build/signoff_early_d
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
@@ -264,7 +268,7 @@ drc_draws:
 # the committed record, so the target stops at once on that pair.
 # SIGNOFF_LEVELS chooses the levels.
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c
+SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c tangiero_fa_d
 SIGNOFF_THREADS := 6
 
 # Make settings of each level's own steps
@@ -285,12 +289,17 @@ OWN_tangiero_fa_c := eco_c_check \
 	"scan_shift TARGETS_DB=$(C_ECO_DIR)/c_stepping.odb SCAN_WORK=build/targets/scan_shift_c" \
 	four_state_c lock_saturation_c "check_spares SPARES_DB=$(C_ECO_DIR)/c_stepping.odb" \
 	"check_spares_fault SPARES_DB=$(C_ECO_DIR)/c_stepping.odb SPARES_BAD_DB=$(C_ECO_DIR)/spares_bad.odb"
+OWN_tangiero_fa_d := eco_d_check \
+	"check_floorplan PLACED_DB=$(D_ECO_DIR)/d_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
+	"scan_shift TARGETS_DB=$(D_ECO_DIR)/d_stepping.odb SCAN_WORK=build/targets/scan_shift_d" \
+	four_state_d lock_saturation_d check_m1 check_m1_fault \
+	"check_spares_d SPARES_DB=$(D_ECO_DIR)/d_stepping.odb" "check_spares_d_fault SPARES_DB=$(D_ECO_DIR)/d_stepping.odb"
 OWN_tangiero_fa_fast := "check_floorplan PLACED_DB=build/fast/10_final.odb REFERENCE_DB=build/flow/3_pdn.odb" \
 	"check_targets TARGETS_DB=build/fast/10_final.odb" \
 	"scan_shift TARGETS_DB=build/fast/10_final.odb SCAN_WORK=build/targets/scan_shift_fast" \
 	"four_state_netlist FOUR_STATE_WORK=build/four_state/netlist_fast"
 
-SIGNOFF_LAYOUTS := $(if $(filter tangiero_fa tangiero_fa_b tangiero_fa_c,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
+SIGNOFF_LAYOUTS := $(if $(filter tangiero_fa tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
 	$(if $(filter tangiero_fa_fast,$(SIGNOFF_LEVELS)),layout_tangiero_fa_fast)
 SIGNOFF_BRANCHES := $(foreach level,$(SIGNOFF_LEVELS),signoff_$(level) own_$(level))
 .PHONY: signoff layout_tangiero_fa layout_tangiero_fa_fast
@@ -315,6 +324,7 @@ layout_tangiero_fa_fast:
 # layout must not depend on what runs beside it.
 signoff_tangiero_fa_b own_tangiero_fa_b: eco_gds
 signoff_tangiero_fa_c own_tangiero_fa_c: eco_c_gds
+signoff_tangiero_fa_d own_tangiero_fa_d: eco_d_gds
 own_tangiero_fa_fast: pdn
 signoff_tangiero_fa_fast: $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),eco_gds)
 

@@ -39,3 +39,69 @@ D_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 d_synth: d_sources
 	$(call stage,d_synth,$(D_RTL) flow/config.mk constraints/func.sdc,$(D_SYNTH_NETLIST), \
 	  mkdir -p $(D_ORFS_WORK) && cd $(D_ORFS_WORK) && $(D_ORFS_MAKE) clean_synth && $(D_ORFS_MAKE) synth,$(SYNTH_DONT_USE) $(LEVEL_SETTINGS),$(D_DIR))
+
+# Metal-only patch on the routed C database
+# eco/d_stepping.tcl connects the spares and moves the pins that
+# eco/d_patch.tcl names, and plans the route. eco/d_hold.py writes a
+# scratch layout in which every other net is held as special wiring, cut
+# free of the pins that its net lost. eco/d_stepping_route.tcl routes the
+# new nets and each base net's branches on M2 to M4 there, and
+# eco/d_stepping_final.tcl adds that wiring to the patched database and
+# extracts it. A route with any violation stops the stage.
+D_ECO_DIR := build/eco_d
+D_ECO_SCRIPTS := eco/d_stepping.tcl eco/d_patch.tcl eco/d_hold.py eco/d_stepping_route.tcl eco/d_stepping_final.tcl \
+	eco/d_tapped_slew.tcl eco/progress.tcl eco/b_stepping.sdc $(FLOW_SCRIPTS) $(CONSTRAINTS)
+D_ECO_OUTPUTS := $(addprefix $(D_ECO_DIR)/d_stepping.,odb def v spef)
+D_HOLD := python3 eco/d_hold.py --plan $(D_ECO_DIR)/d_stepping.plan.txt --trimmed $(D_ECO_DIR)/d_stepping.cut.txt
+
+.PHONY: eco_d eco_d_gds eco_d_check
+
+eco_d: eco_c
+	$(call stage,eco_d,$(C_ECO_DIR)/c_stepping.odb $(C_ECO_DIR)/c_stepping.spef $(D_ECO_SCRIPTS),$(D_ECO_OUTPUTS), \
+	  export FLOW_DIR=$(D_ECO_DIR) ECO_BASE=$(C_ECO_DIR)/c_stepping.odb && \
+	  $(OPENROAD) eco/d_stepping.tcl && \
+	  $(D_HOLD) hold --def $(D_ECO_DIR)/d_patched.def --out $(D_ECO_DIR)/d_scratch.def && \
+	  $(OPENROAD) eco/d_stepping_route.tcl && \
+	  $(D_HOLD) merge --routed $(D_ECO_DIR)/d_routed_scratch.def --out $(D_ECO_DIR)/d_stepping.wiring.txt && \
+	  $(OPENROAD) eco/d_stepping_final.tcl && \
+	  for layout in $(C_ECO_DIR)/c_stepping $(D_ECO_DIR)/d_stepping; do \
+	    SLEW_DB=$$layout.odb SLEW_SPEF=$$layout.spef SLEW_NETS=$(D_ECO_DIR)/d_stepping.tapped.txt \
+	      SLEW_REPORT=$(D_ECO_DIR)/tapped_slew_$$(basename $$layout).rpt $(OPENROAD) eco/d_tapped_slew.tcl || exit 1; \
+	  done,,$(D_ECO_DIR))
+
+# GDS, streamed as the base's
+eco_d_gds: eco_d
+	$(call stage,eco_d_gds,$(D_ECO_DIR)/d_stepping.def,$(D_ECO_DIR)/d_stepping.gds, \
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(D_ECO_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(D_ECO_DIR) && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(D_ECO_DIR)/d_stepping.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(D_ECO_DIR)/d_stepping.gds \
+	    -rd tech_file=$(D_ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(D_ECO_DIR))
+
+include eco/d_m1.mk
+
+# B figures in each sign-off mode's SDC list, then the targets on the D
+# database. The sign-off's frozen table holds every cell, the clock tree
+# and V4 and above; make check_m1 holds M1.
+D_CONFIG := signoff/tangiero_fa_d.toml
+D_MODE_SDC = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open('$(D_CONFIG)', 'rb')); \
+	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[1])))" $(1))
+.PHONY: four_state_d lock_saturation_d
+eco_d_check: eco_d
+	@status=0; \
+	$(foreach mode,func shift,ECO_DB=$(D_ECO_DIR)/d_stepping.odb B_MODE=$(mode) B_SDC="$(call D_MODE_SDC,$(mode))" CHECK_WORK=$(D_ECO_DIR) \
+	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;) \
+	PLACED_DB=$(D_ECO_DIR)/d_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
+	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
+	exit $$status
+
+# Four-state reset simulation on the synthesized D netlist
+four_state_d: d_synth
+	scripts/four_state_sim.sh --netlist $(D_SYNTH_NETLIST) --work build/four_state/netlist_d
+
+# Counter clear at saturation on the D RTL, then the clear dropped
+lock_saturation_d: d_sources
+	scripts/lock_saturation.sh --rtl $(D_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
+	  --work build/lock_saturation/clear_clean_d
+	scripts/lock_saturation.sh --rtl $(D_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
+	  --fault tests/cases/clear_dropped.sed --work build/lock_saturation/clear_fault_d

@@ -3,7 +3,8 @@
 # VIEWS_LEVEL selects: tangiero_fa is the base (A stepping),
 # tangiero_fa_b the B stepping after its ECO, and tangiero_fa_fast the
 # 1.4 GHz grade, whose make also gives LEVEL=tangiero_fa_fast, and
-# tangiero_fa_c the C stepping after its functional ECO.
+# tangiero_fa_c the C stepping after its functional ECO, and
+# tangiero_fa_d the D stepping after its metal-only ECO.
 
 VIEWS_LEVEL ?= tangiero_fa
 VIEWS_DIR := build/views/$(VIEWS_LEVEL)
@@ -19,6 +20,12 @@ VIEWS_SPEF ?= $(C_ECO_DIR)/c_stepping.spef
 VIEWS_GDS ?= $(C_ECO_DIR)/c_stepping.gds
 VIEWS_REVISION_SDC := eco/b_stepping.sdc
 VIEWS_BUILT := eco_c_gds
+else ifeq ($(VIEWS_LEVEL),tangiero_fa_d)
+VIEWS_DB ?= $(D_ECO_DIR)/d_stepping.odb
+VIEWS_SPEF ?= $(D_ECO_DIR)/d_stepping.spef
+VIEWS_GDS ?= $(D_ECO_DIR)/d_stepping.gds
+VIEWS_REVISION_SDC := eco/b_stepping.sdc
+VIEWS_BUILT := eco_d_gds
 else
 VIEWS_DB ?= $(FLOW_DIR)/10_final.odb
 VIEWS_SPEF ?= $(FLOW_DIR)/10_final.spef
@@ -34,7 +41,7 @@ VIEWS_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DB=$(V
 
 # Views taken from the flow's own database wait for the stage that makes
 # it. Any other database is used as it is.
-VIEWS_FLOW := $(if $(filter $(FLOW_DIR)/10_final.odb $(ECO_DIR)/b_stepping.odb $(C_ECO_DIR)/c_stepping.odb,$(VIEWS_DB)),$(VIEWS_BUILT))
+VIEWS_FLOW := $(if $(filter $(FLOW_DIR)/10_final.odb $(ECO_DIR)/b_stepping.odb $(C_ECO_DIR)/c_stepping.odb $(D_ECO_DIR)/d_stepping.odb,$(VIEWS_DB)),$(VIEWS_BUILT))
 
 # Every level, then the committed abstracts and models
 .PHONY: views views_committed
@@ -43,9 +50,10 @@ views:
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_b
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_fast LEVEL=tangiero_fa_fast
 	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_c
+	$(MAKE) --no-print-directory view_level VIEWS_LEVEL=tangiero_fa_d
 
 # Copy the abstracts and models into views/, where they are committed
-COMMITTED_VIEWS := $(foreach level,tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c,build/views/$(level)/$(level).lef \
+COMMITTED_VIEWS := $(foreach level,tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c tangiero_fa_d,build/views/$(level)/$(level).lef \
 	$(foreach corner,SS TT FF,build/views/$(level)/$(level)_$(corner).lib))
 views_committed: views
 	mkdir -p views
