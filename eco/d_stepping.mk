@@ -105,3 +105,4 @@ lock_saturation_d: d_sources
 	  --work build/lock_saturation/clear_clean_d
 	scripts/lock_saturation.sh --rtl $(D_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
 	  --fault tests/cases/clear_dropped.sed --work build/lock_saturation/clear_fault_d
+include eco/d_spares.mk
