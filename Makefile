@@ -256,9 +256,12 @@ drc_draws:
 	exit $$status
 
 # Whole sign-off
-# Each level's layout is built first: the A stepping's GDS beside the
-# 1.4 GHz grade's, and then the B stepping's ECO on the routed A database.
-# Each level's views and sign-off (signoff_LEVEL) and its own scripts
+# Each level's layout is built first: the A stepping's GDS and then the
+# B, C and D ECOs one after another, beside the 1.4 GHz grade's GDS. Each
+# ECO route runs at 8 threads and takes up to 13 GB, so no sign-off runs
+# beside it, and its result does not depend on what does. An ECO that
+# fails there is tried once more, and fails its levels, in the second
+# step. Each level's views and sign-off (signoff_LEVEL) and its own scripts
 # (own_LEVEL) run side by side, so that each level's verdict stands
 # whatever another's does. The views are written before the sign-off, which
 # holds the committed abstract and models equal to them. Every step runs,
@@ -311,17 +314,19 @@ signoff:
 	@$(MAKE) --no-print-directory -j2 -Oline $(SIGNOFF_LAYOUTS)
 	@$(MAKE) --no-print-directory -k -j6 -Oline $(SIGNOFF_BRANCHES)
 
+SIGNOFF_ECOS := $(if $(filter tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_gds) \
+	$(if $(filter tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_c_gds) \
+	$(if $(filter tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_d_gds)
 layout_tangiero_fa:
 	@$(MAKE) --no-print-directory gds
+	-@$(MAKE) --no-print-directory $(SIGNOFF_ECOS)
 
 layout_tangiero_fa_fast:
 	@$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast gds
 
-# The ECO's failure leaves the B stepping unsigned (eco_gds fails these
-# targets before their recipes run). The grade's floorplan is held to the
-# A stepping's. The grade's sign-off waits for the ECO, because the ECO
-# route takes 8 threads only while 30 GB are free, and the B stepping's
-# layout must not depend on what runs beside it.
+# An ECO's failure leaves its level and those built on it unsigned (the
+# ECO fails these targets before their recipes run). The grade's
+# floorplan is held to the A stepping's.
 signoff_tangiero_fa_b own_tangiero_fa_b: eco_gds
 signoff_tangiero_fa_c own_tangiero_fa_c: eco_c_gds
 signoff_tangiero_fa_d own_tangiero_fa_d: eco_d_gds

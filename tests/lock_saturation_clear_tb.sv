@@ -11,7 +11,7 @@ module lock_saturation_clear_tb;
   localparam logic [11:0] REG_LOCK_COUNT = 12'h018;
   localparam logic [11:0] REG_MISS_COUNT = 12'h01c;
   localparam logic [11:0] REG_COMMAND    = 12'h020;
-  localparam logic [31:0] ID_VALUE       = 32'h4641_0200;
+  localparam logic [23:0] ID_MAP_2       = 24'h46_4102;
 
   localparam real CLK_HIGH_NS = 0.444;
   localparam real CLK_LOW_NS  = 0.445;
@@ -253,15 +253,16 @@ module lock_saturation_clear_tb;
     ahb_hwrite = 0;
     ahb_hwdata = 0;
 
-    // Release both resets, check for the C stepping and set the miss limit to 1
+    // Release both resets, check for map 2 and set the miss limit to 1
+    // Bits 31:8 of ID give the map, so the C and D steppings both pass.
     repeat (8) @(negedge hclk);
     hresetn = 1;
     repeat (20) @(negedge clk);
     rst_n = 1;
     repeat (20) @(negedge clk);
     ahb_transfer(0, REG_ID, 0, data);
-    if (data !== ID_VALUE)
-      give_up($sformatf("ID reads %08h, expected %08h (C stepping)", data, ID_VALUE));
+    if (data[31:8] !== ID_MAP_2)
+      give_up($sformatf("ID reads %08h, expected map 2 (%06hxx)", data, ID_MAP_2));
     configure(REG_MISS_LIMIT, 1);
     $display("lock_saturation_clear_tb: miss limit 1, %0d losses of lock to run, then a clear", LOSSES);
 
