@@ -7,25 +7,30 @@
 C_DIR := build/c
 C_PATCHES := $(wildcard eco/c_stepping_*.patch)
 C_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
-C_SOURCES_STAMP := $(C_DIR)/sources.stamp
 C_RTL := $(addprefix $(C_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
 
 .PHONY: c_sources c_synth
 
-c_sources:
-	@mkdir -p $(C_DIR); \
-	hash=$$(sha256sum $(C_RELEASED) $(C_PATCHES) | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(C_SOURCES_STAMP) 2>/dev/null)" = "$$hash" ]; then \
-	  echo "c_sources: inputs unchanged, keeping $(C_DIR)/{rtl,tb,model}"; \
+# Copy the released files to $(1) and apply the patches $(2) in order,
+# whenever a patch or a released file changes. $(3) names the step.
+define patched_sources
+	@mkdir -p $(1); \
+	hash=$$(sha256sum $(C_RELEASED) $(2) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(1)/sources.stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(3): inputs unchanged, keeping $(1)/{rtl,tb,model}"; \
 	else \
-	  rm -rf $(C_DIR)/rtl $(C_DIR)/tb $(C_DIR)/model $(C_SOURCES_STAMP); \
-	  cp -r rtl tb model $(C_DIR)/; \
-	  for patch in $(C_PATCHES); do \
-	    echo "c_sources: applying $$patch"; \
-	    patch --quiet --no-backup-if-mismatch -p1 -d $(C_DIR) < $$patch || exit 1; \
+	  rm -rf $(1)/rtl $(1)/tb $(1)/model $(1)/sources.stamp; \
+	  cp -r rtl tb model $(1)/; \
+	  for patch in $(2); do \
+	    echo "$(3): applying $$patch"; \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(1) < $$patch || exit 1; \
 	  done; \
-	  echo $$hash > $(C_SOURCES_STAMP); \
+	  echo $$hash > $(1)/sources.stamp; \
 	fi
+endef
+
+c_sources:
+	$(call patched_sources,$(C_DIR),$(C_PATCHES),c_sources)
 
 # Synthesis of the patched RTL, with the A stepping's settings
 C_ORFS_WORK := $(C_DIR)/orfs

@@ -6,25 +6,12 @@
 # changes.
 D_DIR := build/d
 D_PATCHES := $(C_PATCHES) $(wildcard eco/d_stepping_*.patch)
-D_SOURCES_STAMP := $(D_DIR)/sources.stamp
 D_RTL := $(addprefix $(D_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
 
 .PHONY: d_sources d_synth
 
 d_sources:
-	@mkdir -p $(D_DIR); \
-	hash=$$(sha256sum $(C_RELEASED) $(D_PATCHES) | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(D_SOURCES_STAMP) 2>/dev/null)" = "$$hash" ]; then \
-	  echo "d_sources: inputs unchanged, keeping $(D_DIR)/{rtl,tb,model}"; \
-	else \
-	  rm -rf $(D_DIR)/rtl $(D_DIR)/tb $(D_DIR)/model $(D_SOURCES_STAMP); \
-	  cp -r rtl tb model $(D_DIR)/; \
-	  for patch in $(D_PATCHES); do \
-	    echo "d_sources: applying $$patch"; \
-	    patch --quiet --no-backup-if-mismatch -p1 -d $(D_DIR) < $$patch || exit 1; \
-	  done; \
-	  echo $$hash > $(D_SOURCES_STAMP); \
-	fi
+	$(call patched_sources,$(D_DIR),$(D_PATCHES),d_sources)
 
 # Synthesis of the patched RTL, with the A stepping's settings. Its
 # netlist is the sign-off's reference and the target of the patch.
