@@ -9,6 +9,8 @@ A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built fr
 
 The C stepping (level ``tangiero_fa_c``) is a functional ECO of the routed B database that adds ``COMMAND.clear_counts`` (register map 2.0) and spare cells. It passed its sign-off on the development build in run r30, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF under the B stepping's 10 ps of hold uncertainty. Release 1.2 is commit a403042: in run r31, one clean ``make signoff`` with the release bars from a fresh clone of it, all four levels passed their sign-off and every own script, the A and B steppings and the grade with the layouts and views of release 1.1 and the C stepping with those of r30.
 
+The D stepping (level ``tangiero_fa_d``) is a metal-only revision of the routed C database that gives register map 2.1: ``ID`` reads 0x4641_0201 and a write to a read-only register gets the ERROR response. It changes only V1, M2, V2, M3, V3 and M4, with seven of the C stepping's spare gates, so its base layers and every layer from V4 up are the C stepping's. It passed every check of its sign-off but the record of its own figures on the development build in run r33, which then renewed that record, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF, the C stepping's. It is not part of a release yet.
+
 Views
 -----
 
@@ -65,6 +67,8 @@ The two revisions have the same ports, pins, outline, macros, supply pins and cl
 The figures of the two lower rows are the read-back of each model in ``readback.txt`` (run r17). Time the top once with each revision's models, because their arcs differ.
 
 The C stepping's views are written the same way into ``build/views/tangiero_fa_c``, with ``tangiero_fa_c`` in every file name, from the functional ECO's database, parasitics and GDS (``build/eco_c/c_stepping.*``), and ``views/`` holds its abstract and models beside the others. Its SDC files are the B stepping's: 10 ps hold uncertainty and a 100 ps transition limit. Its abstract is byte for byte the B stepping's but for the comment that names the level, because the ECO keeps the B outline, pins, SRAMs and grid (the sign-off's ``[frozen]`` check). Its netlist, SPEF and GDS are the B database with 513 cells added and 288 removed by the counter-clear patch and 72 groups of spare cells (576 cells, ``spare_*``, inputs tied, outputs open, held fixed), with the changed nets routed again. Its models differ from the B stepping's by small amounts on 1,143 of the 1,171 pins of the SS model, because the rerouted nets were extracted again; the read-back figures of the table above (clock to ``sb_valid``, ``rx_data[0]`` hold) are the B stepping's to 0.1 ps at each corner (run r30). Software tells the C stepping apart by its ``ID`` (see the interface guide, Telling the steppings apart).
+
+The D stepping's views are written the same way into ``build/views/tangiero_fa_d`` from the metal-only ECO's database, parasitics and GDS (``build/eco_d/d_stepping.*``), and ``views/`` holds its abstract and models. Its SDC files are the B stepping's. Its abstract is byte for byte the C stepping's but for the comment that names the level. Its netlist is the C netlist with seven spares reconnected and two pins moved, and its GDS differs from C's only in the wiring of the 17 changed nets. Its models differ from the C stepping's on 73 of the 1,171 pins of the SS model, all of them ``hclk``, ``hresetn`` and AHB-Lite pins, because the patch sits in the address-phase logic of ``u_regs``. The read-back figures of the table above are the C stepping's to 0.1 ps at each corner (run r33). Software tells the D stepping apart by bits 31:8 and 7:0 of its ``ID``.
 
 The 1.4 GHz grade's views are written the same way into ``build/views/tangiero_fa_fast``, with ``tangiero_fa_fast`` in every file name, from the grade's own routed database, parasitics and GDS (``build/fast/10_final.*`` and ``build/fast/final.gds``), and ``views/`` holds its abstract and models beside the steppings'. Its abstract is byte for byte the A stepping's but for the comment that names the level, because the grade keeps the A stepping's outline, pins, SRAM placement and grid. Everything inside the outline was built again from synthesis at 714.3 ps: placement, clock tree and routing are the grade's own, so its netlist, SPEF and GDS are not an edit of the A stepping's. The grade differs from the A stepping in these ways:
 
@@ -198,7 +202,7 @@ Signal pins sit on the die edge. They are on M5 on the north and south edges and
 Clock insertion delay
 ---------------------
 
-Balance your clocks against the block's insertion delay at its registers. The table gives the late arrival of ``clk`` at the clock pins of the 9,237 registers (9,238 in the C stepping, whose patch adds one core register on an existing leaf), their mean and latest, at each corner, from the routed databases and parasitics of each level with the sign-off's derates and propagated clocks (``scripts/clock_arrivals.tcl``; run r28, which rebuilt the three released levels with release 1.1's DEFs byte for byte, and run r30 for the C stepping). The port budgets are measured from the mean of the early and late arrival, which is 15 to 24 ps under the late mean.
+Balance your clocks against the block's insertion delay at its registers. The table gives the late arrival of ``clk`` at the clock pins of the 9,237 registers (9,238 in the C and D steppings, because the C patch adds one core register on an existing leaf), their mean and latest, at each corner, from the routed databases and parasitics of each level with the sign-off's derates and propagated clocks (``scripts/clock_arrivals.tcl``; run r28, which rebuilt the three released levels with release 1.1's DEFs byte for byte, run r30 for the C stepping and run r33 for the D stepping). The port budgets are measured from the mean of the early and late arrival, which is 15 to 24 ps under the late mean.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +272,23 @@ Balance your clocks against the block's insertion delay at its registers. The ta
      - 213.8
      - 241.6
      - 230.9, 241.2
+   * - D stepping
+     - SS
+     - 310.1
+     - 334.8
+     - 332.3, 341.6
+   * - 
+     - TT
+     - 246.6
+     - 272.8
+     - 265.5, 275.2
+   * - 
+     - FF
+     - 213.8
+     - 241.6
+     - 230.9, 241.2
 
-The grade's latest sink, 349.0 ps at SS (``u_crossbar/gen_lane[15].coarse_word[3]``), is 1.0 ps under the limit of 350 ps. In the A, B and C steppings the SRAM clock pins are the latest sinks at SS. ``hclk`` reaches the 160 fabric registers (162 in the C stepping) at a mean of about 113 ps at SS, 86 ps at TT and 73 ps at FF in every level, the latest 117 ps at SS (117.6 ps in the C stepping).
+The grade's latest sink, 349.0 ps at SS (``u_crossbar/gen_lane[15].coarse_word[3]``), is 1.0 ps under the limit of 350 ps. In the A, B, C and D steppings the SRAM clock pins are the latest sinks at SS. ``hclk`` reaches the 160 fabric registers (162 in the C and D steppings) at a mean of about 113 ps at SS, 86 ps at TT and 73 ps at FF in every level, the latest 117 ps at SS (117.6 ps in the C and D steppings).
 
 Power
 -----

@@ -804,3 +804,75 @@ The sign-off's ``frozen.except`` takes names, as the failure prints them, with `
      - Passes
 
 The items can thus express the C change, but only in one of two forms. The first lists the swept gates and the new registers one by one. The swept gates carry synthesis names like those of the gates kept beside them, and five are placement buffers, so no pattern narrower than a unit selects them, and the list holds only for one result of the patch and the sweep. The second exempts whole units, which takes the 2,238 B cells of ``u_lock``, ``u_cdc`` and ``u_regs`` out of both items, so a moved cell or an added clock cell there would pass. The own check holds every base cell without a list, so the sign-off keeps only the items that the ECO leaves unchanged. The ``frozen`` figures (1,089 cells added, 288 removed, 0 resized, 0 moved, 2,620 nets rerouted) do not depend on ``keep``, and the ECO-size goal reads them in every run.
+
+D stepping
+----------
+
+The D stepping (level ``tangiero_fa_d``) is a metal-only revision of the C stepping. The C base layers are treated as made, so the change is confined to the masks V1, M2, V2, M3, V3 and M4 and uses the spare cells that the C stepping placed. It keeps the B stepping's constraints (10 ps hold uncertainty, 100 ps maximum transition) with the A stepping's limits, at SS, TT and FF in both modes. Its register map is 2.1 (Register map 2.1 in the interface guide).
+
+Function
+~~~~~~~~
+
+``ID`` reads 0x4641_0201, and a write to a read-only word (``ID``, ``STATUS``, ``LOCK_COUNT`` or ``MISS_COUNT``) starts the two-cycle ERROR response like any other bad transfer. In ``fa_regs`` the decode adds ``ahb_hwrite`` with a read-only word to ``bad_transfer`` for the ERROR start only, so such a write is still not accepted and marks no image dirty. Nothing else changes.
+
+Patch
+~~~~~
+
+The released RTL, testbench and model and the C patches stay as they are. ``eco/d_stepping_rtl.patch`` and ``eco/d_stepping_bench.patch`` are applied after the C patches by ``make d_sources`` to copies under ``build/d``, and the D design file (``designs/tangiero_fa_d.json``) lists them. ``make d_synth`` synthesizes the D RTL with the A stepping's settings. Its netlist is the sign-off's reference (``files.synth``), so ``equiv`` proves the final netlist against it and ``rtl`` against the D RTL.
+
+No tool computes a metal-only patch. It was designed from the logic difference: the next-state functions of every register of ``u_regs`` and ``u_cdc`` were compared between the final C netlist and the flattened D netlist over random bus transfers weighted toward legal addresses, and only ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[0]`` differ. Existing C nets were then found for each term of the new functions. ``eco/d_patch.tcl`` states the patch as a list of spare gates and pin moves, with the function that each existing net carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Inputs
+     - Output and function
+   * - ``spare_188_4341_nand2``
+     - ``eco_c_net_24961`` (not word 0), ``eco_c_net_25183`` (not words 5 to 7)
+     - ``eco_d_read_only``, a read-only word on a legal address
+   * - ``spare_188_4341_aoi21`` (B tied, a NAND2)
+     - ``net11505`` (``ahb_hwrite``), ``eco_d_read_only``
+     - ``eco_d_read_only_write_n``
+   * - ``spare_188_4341_inv``
+     - ``eco_c_net_25177`` (``bad_transfer``)
+     - ``eco_d_bad_n``
+   * - ``spare_264_4243_nand2``
+     - ``eco_d_bad_n``, ``eco_d_read_only_write_n``
+     - ``eco_d_error``, bad transfer or read-only write
+   * - ``spare_326_4235_nand2``
+     - ``eco_c_net_24974`` (read accepted, fabric out of reset), ``eco_c_net_24865`` (word 0)
+     - ``eco_d_id_read_n``
+   * - ``spare_264_4243_aoi21`` (A1 and A2 tied, an inverter)
+     - ``u_regs/_091_`` (C next state of ``ahb_hrdata[0]``)
+     - ``eco_d_hrdata0_c_n``
+   * - ``spare_326_4235_aoi21`` (B tied, a NAND2)
+     - ``eco_d_hrdata0_c_n``, ``eco_d_id_read_n``
+     - ``eco_d_hrdata0``, the D next state of ``ahb_hrdata[0]``
+
+Two pins move: ``u_regs/eco_c__763_/B`` from ``eco_c_net_25177`` to ``eco_d_error``, which gives the D next state to both ``ahb_hreadyout`` and ``ahb_hresp``, and the D pin of ``u_regs/ahb_hrdata[0]`` from ``u_regs/_091_`` to ``eco_d_hrdata0``. No spare flop is used, so no clock sink or scan cell is added, and the chains and the clock tree stay as in C.
+
+Masks
+~~~~~
+
+A V1 landing of VIA12 is 22 nm tall in M1, so it lies wholly inside a pin only on an upright bar. Nearly half of C's landings reach beyond their pin, and removing or adding such a landing changes the M1 mask. The route therefore keeps every landing that still serves a pin, and the spare inputs were chosen so that every tie landing removed lies inside its pin (an AOI21 serves as a NAND2 or an inverter where its third pin's tie landing reaches out).
+
+``make eco_d`` runs on the final C database:
+
+1. ``eco/d_stepping.tcl`` connects the spares and moves the pins, and writes the plan. A new net is routed whole. A base net keeps its C wiring. A pin that it lost is cut away, and each pin that it gained is reached by a branch to its nearest existing input pin, which takes a second landing beside the first.
+2. ``eco/d_hold.py`` writes a scratch DEF in which every net that is not routed is special wiring with the same shapes, so the router can neither move nor rip it up. It cuts the wiring of each lost pin back to the nearest junction on M2 to M4, keeping a short wire on a landing that stays, and stops if a cut would touch M1 or V4 and above. It also puts V1 keep-outs over the parts of each pin to be reached that are too low for a whole landing.
+3. ``eco/d_stepping_route.tcl`` routes the new nets and the branches on M2 to M4 in that scratch layout and stops on any violation. A violation between a branch and its own net's held wiring is counted apart, because the two are one net again once merged.
+4. ``eco/d_stepping_final.tcl`` adds the routed wiring to the patched database statement by statement, writes the database, DEF and netlist and extracts the parasitics.
+
+The sign-off's ``[frozen]`` table holds the base layers (every cell, fill and taps included, in its C place), the clock tree, the pins, the pin order, the outline and every shape on V4 and above. ``make check_m1`` holds M1: every M1 shape of D is in C and back, apart from V1 landings that lie wholly inside a pin.
+
+Transition of the tapped nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every base net that gains a spare load must stay within 100 ps at SS with no resize or buffer. The taps were chosen on nets with room from the C database's SS transitions, and every spare is within about 27 um of its tap, so no spare buffer is needed. ``make eco_d`` reports each tapped net's worst transition at SS on both databases with their own extraction.
+
+Results
+~~~~~~~
+
+Run r33 built the D stepping on the development build, and its sign-off passed with ``--record`` (``runs/r33_d_stepping_signoff.rst``). The ECO takes 5 minutes at 8 threads and gives the same DEF when run again. Seven spares are used and two pins moved. The ``frozen`` figures are 0 cells added, removed, resized or moved and 17 nets rerouted, which are the changed nets. The new wiring is 27.3 um on M2, 162.4 um on M3 and 13.7 um on M4 with 160 vias on V1 to V3, and the cuts remove 14.9 um of M2 and M3 and 27 vias. ``make check_m1`` finds the M1 mask unchanged, with 32 new landings wholly inside their pins. Setup at SS is +32.3 ps, the C stepping's core-reset path, and the patched AHB endpoints keep more than 400 ps. Hold at FF is +4.0 ps, and every clock figure is the C stepping's. The tapped nets reach at most 85.1 ps at SS. After the change every kind of spare is within 29.2 um of every standard cell, and the inverter, NAND2 and AOI21 are the kinds that a further change finds farther than 20 um away in places.
+

@@ -55,6 +55,24 @@ tangiero_fa_c,synth_cells,60713
 tangiero_fa_c,throughput_gbps,575.993
 tangiero_fa_c,timed_endpoints,41291
 tangiero_fa_c,wire_length_um,388839
+tangiero_fa_d,bench_output_latency_cycles,180
+tangiero_fa_d,bench_sideband_latency_cycles,9
+tangiero_fa_d,bench_words_per_cycle,1
+tangiero_fa_d,cell_area_um2,10044.5
+tangiero_fa_d,core_area_um2,28355.3
+tangiero_fa_d,die_area_um2,29917.1
+tangiero_fa_d,excepted_endpoints,372
+tangiero_fa_d,exceptions,22
+tangiero_fa_d,hold_slack_ns,0.004009
+tangiero_fa_d,max_delays_ns,0.8
+tangiero_fa_d,output_latency_spread_cycles,0
+tangiero_fa_d,period_ns,0.8889
+tangiero_fa_d,power_mw,131.203
+tangiero_fa_d,setup_slack_ns,0.032276
+tangiero_fa_d,synth_cells,60656
+tangiero_fa_d,throughput_gbps,575.993
+tangiero_fa_d,timed_endpoints,41291
+tangiero_fa_d,wire_length_um,389028
 tangiero_fa_fast,bench_output_latency_cycles,180
 tangiero_fa_fast,bench_sideband_latency_cycles,9
 tangiero_fa_fast,bench_words_per_cycle,1
