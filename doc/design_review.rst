@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23), and reading it against the C stepping (level ``tangiero_fa_c``) five more (DR-24 to DR-28). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
+The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23), reading it against the C stepping (level ``tangiero_fa_c``) five more (DR-24 to DR-28), and reading it against the D stepping (level ``tangiero_fa_d``) five more (DR-29 to DR-33). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
 Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. Rows DR-19 to DR-23 are covered by run r26, the grade's third build, whose sign-off passed with every own script (``runs/r26_fast_signed_off.rst``), and again by the release run r27, which gave the same DEF and figures.
 
@@ -154,3 +154,28 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - low
      - A write-only ``COMMAND`` register at 0x020, bit 0 ``clear_counts``, reading 0. Addresses of 0x024 and above get the ERROR response.
      - ``slips``: a clear while locked keeps ``sb_locked`` high and delivery running, checked every cycle. ``ahb``: reads of 0x020 return 0 with OKAY, and ERROR at 0x024 and above. The A bench's ERROR case at 0x020 still passes on the A RTL.
+   * - DR-29
+     - M1 was to be a frozen layer of the sign-off. The frozen check records each via on every layer that it spans, so the first V1 via on a spare's open output is reported as new on M1, although it lands inside the cell's M1 pin and leaves the M1 mask as it was. Excepting the changed nets would also excuse them on V4 and above.
+     - high
+     - The sign-off's ``[frozen]`` table keeps the base layers, clock tree, pins, pin order and outline, and every shape on V4 to M9, with no exception. M1 is held by ``make check_m1``: every M1 shape of D is in C and back, apart from V1 landings wholly inside a pin.
+     - Run r33: ``frozen`` passed (15 of 15 items), ``make check_m1`` passed with 208,638 M1 shapes equal and 32 landings inside pins, and ``make check_m1_fault`` failed the check on an M1 stub outside any pin, as it must. The route keeps every C landing that still serves a pin, and V1 keep-outs hold new landings off pin bars too low for them.
+   * - DR-30
+     - Every net other than the changed ones was to keep its wiring. A spare output whose access points lie under a neighbour's M2 wire cannot then be reached, as the C route stopped on DRT-1231.
+     - high
+     - The hold is by mask, not by net: other nets' wiring on M2 to M4 may move beside the changed pins, keeping V4 and everything above, and the record lists every net whose wiring changed.
+     - Run r33: no other net needed to move. Every net but the 17 changed ones was held as special wiring in the route, which routed the new nets and branches with no violation and no pin-access stop, and the sign-off's ``frozen`` figures give 0 cells added, removed, resized or moved. The record lists the 17 nets.
+   * - DR-31
+     - A base net that gains a spare 20 um away takes about 4 fF more, and an x1 driver's transition at SS rises about 55 ps, while nothing may be resized or buffered.
+     - medium
+     - Taps are chosen from the C database's SS transitions, on nets with room for the branch, joined at the nearest existing input pin, and a far spare is reached through a spare buffer beside the tap. The record gives each tapped net's SS transition before and after.
+     - Run r33: the seven tapped nets rise from 16.9 to 50.6 ps in C to at most 85.1 ps in D at SS (``eco_c_net_25183``, AO21x1, two loads), no spare buffer was needed, and the sign-off's ``electrical`` check passed at every corner.
+   * - DR-32
+     - The plan said that a map 2.0 driver runs unchanged. The interface guide told software to compare the whole ``ID``, so a driver that does reads 0x4641_0201, matches neither 0x4641_0200 nor 0x4641_0100, and stops or falls back to map 1.0.
+     - medium
+     - ``ID`` has fields from map 2.1 on (bits 31:16 the block, 15:8 the map, 7:0 its revision, compared as bits 31:8), and the claim is narrowed to drivers that never write a read-only word and find ``COMMAND`` by bits 31:8 or by probing 0x020.
+     - The interface guide (Register map 2.1, Telling the steppings apart). ``ahb``: ``ID`` reads 0x4641_0201 on the D RTL, and the C bench still reads 0x4641_0200 on the C RTL. The counter-clear saturation bench accepts map 2 by bits 31:8 and passes on both.
+   * - DR-33
+     - The drc check draws its windows from the top's name and the seed, so D's default draw is nearly C's and need not contain the patch.
+     - low
+     - The record lists the windows that hold changed wiring or cut stubs, and draws with further seeds run until each has been checked, at most twelve, any window left listed.
+     - Run r33: ``scripts/drc_windows.py --changed`` lists 8 windows with changed wiring or cuts. Twelve draws (the default and seeds 2 to 12) passed with no marker in a judged rule and checked 234 of the 325 windows, among them 4 of the 8. Windows (23, 7), (24, 5), (24, 6) and (24, 7), at x 223 to 242 um and y 47 to 76 um, were in no draw and stay unchecked.

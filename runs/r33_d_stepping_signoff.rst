@@ -144,4 +144,56 @@ Own scripts, all passing: the B constraints of each mode and the targets (``make
    FIGURE reach_xor2: worst 18.07 um (u_input/in_data\[479\]$_DFF_P_) to the nearest unused xor2, 72 unused of 72 (no bar)
    FIGURE reach_dff: worst 17.83 um (u_remap/dec_data\[441\]$_DFF_P_) to the nearest unused dff, 72 unused of 72 (no bar)
 
+DRC windows
+-----------
+
+The drc check draws 65 of the die's 325 windows from the top's name and the seed, so D's default draw need not see the patch. ``scripts/drc_windows.py --changed build/eco_c/c_stepping.def build/eco_d/d_stepping.def build/eco_d/d_stepping.changed.txt`` lists the windows of a 25 x 13 grid that hold wiring of the 17 nets that differs between the two DEFs. ``make drc_draws DRC_LEVEL=tangiero_fa_d`` ran seeds 2 to 12, two draws side by side at 4 threads, besides the default draw of the sign-off, twelve draws in all. Every draw passed (3 of 3 items, no marker in a judged rule), and the markers of the default draw and seeds 2 and 3 are those of C's draws with the same seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - x, y (um)
+     - Changed shapes
+     - Checked by
+   * - (23, 7)
+     - 223.1 to 232.8, 66.4 to 75.9
+     - 56
+     - none
+   * - (23, 8)
+     - 223.1 to 232.8, 75.9 to 85.4
+     - 26
+     - seeds 7, 10, 12
+   * - (23, 9)
+     - 223.1 to 232.8, 85.4 to 94.9
+     - 49
+     - seeds 2, 4, 7, 10
+   * - (24, 5)
+     - 232.8 to 242.5, 47.5 to 57.0
+     - 47
+     - none
+   * - (24, 6)
+     - 232.8 to 242.5, 57.0 to 66.4
+     - 37
+     - none
+   * - (24, 7)
+     - 232.8 to 242.5, 66.4 to 75.9
+     - 84
+     - none
+   * - (24, 8)
+     - 232.8 to 242.5, 75.9 to 85.4
+     - 44
+     - seeds 2, 3, 5, 10
+   * - (24, 9)
+     - 232.8 to 242.5, 85.4 to 94.9
+     - 49
+     - seed 7
+
+.. code-block:: text
+
+   drc_windows: 234 distinct windows of 325 over 12 draws
+   drc_windows: 8 windows hold changed wiring, 4 checked, 4 left: (23, 7) (24, 5) (24, 6) (24, 7)
+
+The four windows left hold few wires and were in none of the twelve draws, so the new wiring there has been checked only by the router's own rules in the route stage. On the way, the script's rule for placing a clip in its window was found wrong for sparse windows: it took the cell holding most of a clip's shape centres, which for a sparse window can be a neighbour, because the clip's halo then holds more shapes than the window. Seeds 7, 8 and 12 stopped on it, and one clip of seed 9 was counted in the wrong window. The script now takes, among that cell and its neighbours, the window that touches the most of the clip's shapes, and gives the same counts as before on C's default draw and seed 2. The counts of earlier records were made with the old rule. C's three draws recount to 142 windows with the new one, as in run r30. The draws of the A and B steppings and the grade are no longer on this machine and were not recounted.
+
 Not done here: the release run of all five levels (release 1.3), which alone shows the released DEFs unchanged by the D commits in one clean ``make signoff``. The bench and the patch were checked on the D RTL and netlist only. The AHB figures above were not compared with the sign-off's own timing of those endpoints.
