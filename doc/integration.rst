@@ -366,6 +366,6 @@ The SPEF is copied from the final stage, which extracted the routed layout with 
 Limitations
 -----------
 
-The SRAM is ``fakeram7_128x64``, which has an abstract and a typical timing view only. The block's sign-off derates it by 10% and reads the same view at every corner, so any figure that rests on an SRAM path is an estimate. The SRAM has no layout either, so it is an empty cell in the GDS, and DRC and LVS of the block cannot be complete until a real macro replaces it. In run r13 the sign-off's DRC deck ran on 65 of the die's 325 windows, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Two more draws on the r17 GDS of each level brought the windows checked to 141 of 325 on the A stepping and 142 on the B stepping, all without a marker in a judged rule (``runs/r17_drc_draws.rst``). The other windows have not been checked.
+The SRAM is ``fakeram7_128x64``, which has an abstract and a typical timing view only. The block's sign-off derates it by 10% and reads the same view at every corner, so any figure that rests on an SRAM path is an estimate. The SRAM has no layout either, so it is an empty cell in the GDS, and DRC and LVS of the block cannot be complete until a real macro replaces it. In run r13 the sign-off's DRC deck ran on 65 of the die's 325 windows, and its LVS traced the metal to the cells' pins without extracting devices, because the kit has no LVS deck. Two more draws on the r17 GDS of each level brought the windows checked to 141 of 325 on the A stepping and 142 on the B stepping, all without a marker in a judged rule (``runs/r17_drc_draws.rst``). The other windows have not been checked. On the D stepping, twelve draws on the r33 GDS checked 234 windows, but 4 of the 8 windows that hold its changed wiring, at x 223 to 242 um and y 47 to 76 um, were in none of them (``runs/r33_d_stepping_signoff.rst``).
 
 The worst hold slack at FF is small: +3.9 ps on the A stepping (at an SRAM data pin), +2.9 ps on the B stepping under its 10 ps of uncertainty (a scan path between two crossbar flops) and +2.3 ps on the 1.4 GHz grade (a scan path between a lane buffer register and a crossbar register). All three figures come from the block timed alone, with the SDC's boundary conditions. A flat or hierarchical analysis at the top drives ``clk`` and ``hclk`` from your clock trees with other slews, and no such analysis of the block inside a top has been run here, so how far the block's inner hold figures move there is not known. Check hold inside the block at FF in that analysis.
