@@ -820,7 +820,7 @@ Patch
 
 The released RTL, testbench and model and the C patches stay as they are. ``eco/d_stepping_rtl.patch`` and ``eco/d_stepping_bench.patch`` are applied after the C patches by ``make d_sources`` to copies under ``build/d``, and the D design file (``designs/tangiero_fa_d.json``) lists them. ``make d_synth`` synthesizes the D RTL with the A stepping's settings. Its netlist is the sign-off's reference (``files.synth``), so ``equiv`` proves the final netlist against it and ``rtl`` against the D RTL.
 
-No tool computes a metal-only patch. It was designed from the logic difference: the next-state functions of every register of ``u_regs`` and ``u_cdc`` were compared between the final C netlist and the flattened D netlist over random bus transfers weighted toward legal addresses, and only ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[0]`` differ. Existing C nets were then found for each term of the new functions. ``eco/d_patch.tcl`` states the patch as a list of spare gates and pin moves, with the function that each existing net carries.
+No tool computes a metal-only patch. It was designed from the logic difference: the next-state functions of every register of ``u_regs`` and ``u_cdc`` were compared between the final C netlist and the flattened D netlist over 65,536 random bus transfers weighted toward legal addresses, in a one-off simulation of both netlists that is not kept in the repository, and only ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata[0]`` differ. Existing C nets were then found for each term of the new functions in the same way, and the sign-off's ``equiv`` proves the result. ``eco/d_patch.tcl`` states the patch as a list of spare gates and pin moves, with the function that each existing net carries.
 
 .. list-table::
    :header-rows: 1
