@@ -144,6 +144,16 @@ Own scripts, all passing: the B constraints of each mode and the targets (``make
    FIGURE reach_xor2: worst 18.07 um (u_input/in_data\[479\]$_DFF_P_) to the nearest unused xor2, 72 unused of 72 (no bar)
    FIGURE reach_dff: worst 17.83 um (u_remap/dec_data\[441\]$_DFF_P_) to the nearest unused dff, 72 unused of 72 (no bar)
 
+Last, ``make signoff SIGNOFF_LEVELS=tangiero_fa_d`` on the development build, with every layout up to date, wrote the D views, ran the sign-off without ``--record`` and ran every own script of the level through make:
+
+.. code-block:: text
+
+   signoff: the own scripts of tangiero_fa_d passed
+   SIGNOFF PASS tangiero_fa_d: 31 passed; not applicable: antenna, levels, faults
+   signoff: tangiero_fa_d passed
+
+Its ``record`` check held the figures to the row that the ``--record`` run wrote.
+
 DRC windows
 -----------
 
