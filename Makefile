@@ -131,13 +131,16 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# Stream DEF $(1) to GDS $(2), writing the KLayout technology into $(3)
+stream_gds = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--output $(3)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(3) && \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(1) \
+	-rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(2) \
+	-rd tech_file=$(3)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
 gds: final
 	$(call stage,gds,$(FLOW_DIR)/10_final.def,$(FLOW_DIR)/final.gds, \
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(FLOW_DIR) && \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(FLOW_DIR)/10_final.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds \
-	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+	  $(call stream_gds,$(FLOW_DIR)/10_final.def,$(FLOW_DIR)/final.gds,$(FLOW_DIR)))
 
 # Instances that the B stepping's hold and slew figures would add or resize
 ECO_DB ?= $(FLOW_DIR)/9_repaired.odb

@@ -83,26 +83,19 @@ eco_c: eco c_patch
 # GDS, streamed as the base's
 eco_c_gds: eco_c
 	$(call stage,eco_c_gds,$(C_ECO_DIR)/c_stepping.def,$(C_ECO_DIR)/c_stepping.gds, \
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(C_ECO_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(C_ECO_DIR) && \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(C_ECO_DIR)/c_stepping.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(C_ECO_DIR)/c_stepping.gds \
-	    -rd tech_file=$(C_ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(C_ECO_DIR))
+	  $(call stream_gds,$(C_ECO_DIR)/c_stepping.def,$(C_ECO_DIR)/c_stepping.gds,$(C_ECO_DIR)),,$(C_ECO_DIR))
 
 include eco/c_spares.mk
 
 # ECO limits against the B database, spares aside, the B figures in each
 # sign-off mode's SDC list, then the targets on the C database
 C_CONFIG := signoff/tangiero_fa_c.toml
-C_MODE_SDC = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open('$(C_CONFIG)', 'rb')); \
-	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[1])))" $(1))
 .PHONY: eco_c_check four_state_c
 eco_c_check: eco_c
 	@status=0; \
 	BASE_DB=$(ECO_DIR)/b_stepping.odb ECO_DB=$(C_ECO_DIR)/c_stepping.odb ECO_CHANGE_LIMIT_PCT=1 ECO_MOVE_LIMIT_UM=0 \
 	  ECO_IGNORE='spare_*' ECO_NEW_SINKS=1 openroad -no_init -threads 2 -exit scripts/check_eco.tcl || status=1; \
-	$(foreach mode,func shift,ECO_DB=$(C_ECO_DIR)/c_stepping.odb B_MODE=$(mode) B_SDC="$(call C_MODE_SDC,$(mode))" CHECK_WORK=$(C_ECO_DIR) \
-	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;) \
+	$(call check_b_modes,$(C_ECO_DIR)/c_stepping.odb,$(C_CONFIG),$(C_ECO_DIR)) \
 	PLACED_DB=$(C_ECO_DIR)/c_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
 	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status

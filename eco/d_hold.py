@@ -151,7 +151,8 @@ def split_net(name, block):
 
 # Special wiring with the same shapes
 def special_lines(header, statements, widths, rule_widths):
-    out = []
+    wires = []
+    rectangles = []
     for item in statements:
         layer, points = item["layer"], item["points"]
         width = widths[layer] if item["taper"] or rule_widths is None else rule_widths.get(layer, widths[layer])
@@ -160,9 +161,9 @@ def special_lines(header, statements, widths, rule_widths):
             ext2 = width // 2 if second[2] is None else second[2]
             if abs(second[0] - first[0]) + abs(second[1] - first[1]) + ext1 + ext2 == 0:
                 continue
-            out.append(f"{layer} {width} + SHAPE COREWIRE ( {first[0]} {first[1]} {ext1} ) ( {second[0]} {second[1]} {ext2} )")
+            wires.append(f"{layer} {width} + SHAPE COREWIRE ( {first[0]} {first[1]} {ext1} ) ( {second[0]} {second[1]} {ext2} )")
         if item["via"]:
-            out.append(f"{layer} 0 ( {points[-1][0]} {points[-1][1]} ) {item['via']}")
+            wires.append(f"{layer} 0 ( {points[-1][0]} {points[-1][1]} ) {item['via']}")
         if item["rect"]:
             x0, y0 = points[-1][0], points[-1][1]
             left, bottom, right, top = x0 + item["rect"][0], y0 + item["rect"][1], x0 + item["rect"][2], y0 + item["rect"][3]
@@ -171,14 +172,12 @@ def special_lines(header, statements, widths, rule_widths):
             # router extends by half its width.
             if (top - bottom) % 2 == 0:
                 middle = (bottom + top) // 2
-                out.append(f"{layer} {top - bottom} + SHAPE COREWIRE ( {left} {middle} 0 ) ( {right} {middle} 0 )")
+                wires.append(f"{layer} {top - bottom} + SHAPE COREWIRE ( {left} {middle} 0 ) ( {right} {middle} 0 )")
             elif (right - left) % 2 == 0:
                 middle = (left + right) // 2
-                out.append(f"{layer} {right - left} + SHAPE COREWIRE ( {middle} {bottom} 0 ) ( {middle} {top} 0 )")
+                wires.append(f"{layer} {right - left} + SHAPE COREWIRE ( {middle} {bottom} 0 ) ( {middle} {top} 0 )")
             else:
-                out.append(("RECT", f"+ RECT {layer} ( {left} {bottom} ) ( {right} {top} )"))
-    wires = [item for item in out if not isinstance(item, tuple)]
-    rectangles = [item[1] for item in out if isinstance(item, tuple)]
+                rectangles.append(f"+ RECT {layer} ( {left} {bottom} ) ( {right} {top} )")
     lines = [header + "\n"]
     if wires:
         lines.append(f"      + ROUTED {wires[0]}\n")

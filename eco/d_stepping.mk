@@ -59,11 +59,7 @@ eco_d: eco_c
 # GDS, streamed as the base's
 eco_d_gds: eco_d
 	$(call stage,eco_d_gds,$(D_ECO_DIR)/d_stepping.def,$(D_ECO_DIR)/d_stepping.gds, \
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(D_ECO_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(D_ECO_DIR) && \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(D_ECO_DIR)/d_stepping.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(D_ECO_DIR)/d_stepping.gds \
-	    -rd tech_file=$(D_ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(D_ECO_DIR))
+	  $(call stream_gds,$(D_ECO_DIR)/d_stepping.def,$(D_ECO_DIR)/d_stepping.gds,$(D_ECO_DIR)),,$(D_ECO_DIR))
 
 include eco/d_m1.mk
 
@@ -71,13 +67,10 @@ include eco/d_m1.mk
 # database. The sign-off's frozen table holds every cell, the clock tree
 # and V4 and above; make check_m1 holds M1.
 D_CONFIG := signoff/tangiero_fa_d.toml
-D_MODE_SDC = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open('$(D_CONFIG)', 'rb')); \
-	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[1])))" $(1))
 .PHONY: four_state_d lock_saturation_d
 eco_d_check: eco_d
 	@status=0; \
-	$(foreach mode,func shift,ECO_DB=$(D_ECO_DIR)/d_stepping.odb B_MODE=$(mode) B_SDC="$(call D_MODE_SDC,$(mode))" CHECK_WORK=$(D_ECO_DIR) \
-	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;) \
+	$(call check_b_modes,$(D_ECO_DIR)/d_stepping.odb,$(D_CONFIG),$(D_ECO_DIR)) \
 	PLACED_DB=$(D_ECO_DIR)/d_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
 	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status

@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] progress.tcl]
 
 # Read the patched layout and add the routed wiring
-# The patched database keeps C's hierarchy and every other net's wiring,
-# so only the changed nets get wires here, statement by statement as the
-# route wrote them.
+# The patched database keeps C's hierarchy and every other net's wiring.
+# Each changed net gets its wiring here, statement by statement: a new
+# net as routed, a base net as cut plus its routed branches.
 set result d_stepping
 load_stage $build_dir/d_patched.odb {SS FF}
 set block [ord::get_db_block]

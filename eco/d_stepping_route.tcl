@@ -23,8 +23,9 @@ set_routing_layers -signal M2-M4
 global_route -verbose
 report_progress global_route
 set route_log $build_dir/d_stepping.route.log
-# Every landing on an M1 pin lies wholly inside the pin, because the M1
-# mask must stay as in C.
+# Land vias inside pins. The scratch layout's V1 keep-outs hold them off
+# pin bars too low for a whole landing, because the M1 mask must stay as
+# in C, and make check_m1 confirms it.
 tee -file $route_log [list detailed_route -output_drc $build_dir/d_stepping.drc.rpt -verbose 1 \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
 
@@ -34,9 +35,9 @@ tee -file $route_log [list detailed_route -output_drc $build_dir/d_stepping.drc.
 set channel [open $build_dir/d_stepping.drc.rpt]
 set markers 0
 set same_net 0
-foreach block [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end] {
-  set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $block] { regsub {__branch[0-9]+$} $name {} }]]
-  if {[llength $nets] == 1 && [regexp {__branch[0-9]+} $block]} { incr same_net } else { incr markers }
+foreach marker [lrange [split [string map [list "violation type:" \x01] [read $channel]] \x01] 1 end] {
+  set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $marker] { regsub {__branch[0-9]+$} $name {} }]]
+  if {[llength $nets] == 1 && [regexp {__branch[0-9]+} $marker]} { incr same_net } else { incr markers }
 }
 close $channel
 puts "eco_d: detailed route left $markers violations, and $same_net between a branch and its own net"

@@ -36,23 +36,28 @@ eco: $(ECO_BASE_STAGE)
 # GDS, streamed as the base's
 eco_gds: eco
 	$(call stage,eco_gds,$(ECO_DIR)/b_stepping.def,$(ECO_DIR)/b_stepping.gds, \
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(ECO_DIR)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(ECO_DIR) && \
-	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tangiero_fa -rd in_def=$(ECO_DIR)/b_stepping.def \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_DIR)/b_stepping.gds \
-	    -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,,$(ECO_DIR))
+	  $(call stream_gds,$(ECO_DIR)/b_stepping.def,$(ECO_DIR)/b_stepping.gds,$(ECO_DIR)),,$(ECO_DIR))
 
 # ECO limits against the base, the B figures in each sign-off mode's SDC
 # list, then the targets on the B database
 B_CONFIG := signoff/tangiero_fa_b.toml
-B_MODE_SDC = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open('$(B_CONFIG)', 'rb')); \
-	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[1])))" $(1))
+
+# SDC list of mode $(2) in sign-off configuration $(1)
+mode_sdc = $(shell python3 -c "import sys, tomllib; config = tomllib.load(open(sys.argv[1], 'rb')); \
+	print(' '.join(next(mode['sdc'] for mode in config['mode'] if mode['name'] == sys.argv[2])))" $(1) $(2))
+
+# B figures of each mode's SDC list on database $(1) of configuration $(2),
+# with the read-back written to $(3). A miss sets status.
+define check_b_modes
+$(foreach mode,func shift,ECO_DB=$(1) B_MODE=$(mode) B_SDC="$(call mode_sdc,$(2),$(mode))" CHECK_WORK=$(3) \
+	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;)
+endef
+
 eco_check: eco
 	@status=0; \
 	BASE_DB=$(ECO_BASE) ECO_DB=$(ECO_DIR)/b_stepping.odb \
 	  openroad -no_init -threads 2 -exit scripts/check_eco.tcl || status=1; \
-	$(foreach mode,func shift,ECO_DB=$(ECO_DIR)/b_stepping.odb B_MODE=$(mode) B_SDC="$(call B_MODE_SDC,$(mode))" CHECK_WORK=$(ECO_DIR) \
-	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;) \
+	$(call check_b_modes,$(ECO_DIR)/b_stepping.odb,$(B_CONFIG),$(ECO_DIR)) \
 	PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
 	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status

@@ -496,6 +496,13 @@ class Layout:
         return None
 
 
+def unreadable(error):
+    kind = "unreadable" if isinstance(error, Unreadable) else type(error).__name__
+    print(f"CHECK inputs: {kind}: {error} (two readable DEFs) MISS")
+    print("check_m1: FAIL, the inputs could not be read")
+    return 1
+
+
 def main():
     paths = sys.argv[1:3] if len(sys.argv) == 3 else [os.environ.get("M1_BASE", ""), os.environ.get("M1_ECO", "")]
     started = time.time()
@@ -525,10 +532,7 @@ def main():
                   f"{layout.landings} V1 landings), {len(layout.components)} components", flush=True)
             layouts.append(layout)
     except Exception as error:
-        kind = "unreadable" if isinstance(error, Unreadable) else type(error).__name__
-        print(f"CHECK inputs: {kind}: {error} (two readable DEFs) MISS")
-        print("check_m1: FAIL, the inputs could not be read")
-        return 1
+        return unreadable(error)
 
     # Compare the shapes
     base, eco = layouts
@@ -550,10 +554,7 @@ def main():
                 else:
                     breaks.append(entry)
     except Exception as error:
-        kind = "unreadable" if isinstance(error, Unreadable) else type(error).__name__
-        print(f"CHECK inputs: {kind}: {error} (two readable DEFs) MISS")
-        print("check_m1: FAIL, the inputs could not be read")
-        return 1
+        return unreadable(error)
 
     # Report and conclude
     for entry in allowed:
