@@ -1,7 +1,7 @@
 D stepping on the development build (r33)
 ==========================================
 
-Run r33 built the D stepping (register map 2.1) on the development build as a metal-only ECO of the routed C database (DEF ``5cbf1c96``, the release 1.2 layout, rebuilt in run r32) and signed it off. ``make eco_d_gds`` took 312 s at 8 threads and gave DEF ``75a65a10``. A second build into another folder gave the same DEF byte for byte.
+Run r33 built the D stepping (register map 2.1) on the development build as a metal-only ECO of the routed C database (DEF ``5cbf1c96``, the release 1.2 layout, rebuilt in run r32) and signed it off. ``make eco_d_gds`` took 312 s at 8 threads and gave DEF ``75a65a10``. A second build into another folder gave the same DEF byte for byte, and so did the stage rebuilt after the clean-up of commit 1191c49.
 
 .. image:: r33_d_patch.png
    :width: 500px
