@@ -25,7 +25,7 @@ Every port is sampled or driven on the rising edge of its clock.
      - in
      - 1
      - async
-     - Core reset, active low
+     - Core reset, active low, low for at least four ``clk`` edges
    * - ``rx_valid``
      - in
      - 1
@@ -217,9 +217,9 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
      - 0
      - Sub-frames missed while locked, the miss that ends lock included, saturating
 
-``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames. The counters are cleared by a core reset, and from map 2.0 on also by ``COMMAND.clear_counts``.
+``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames, and reads 0 outside the locked state. The counters are cleared by a core reset, and from map 2.0 on also by ``COMMAND.clear_counts``.
 
-``STATUS.image_pending`` is 1 from a write to any RW register, or from the end of either reset, until the transfer that carries the new image has been acknowledged by the core. Poll it to know when a setting has taken effect. While the core is in reset it reads 0 with the other fields, and it reads 1 from the end of the core reset until the image has landed.
+``STATUS.image_pending`` is 1 from a write to any RW register, or from the end of either reset, until the transfer that carries the new image has been acknowledged by the core. Poll it to know when a setting has taken effect. An image lands in the core within 40 ns of the write, or of the end of the reset, that starts it, a transfer in flight included. While the core is in reset it reads 0 with the other fields, and it reads 1 from the end of the core reset until the image has landed.
 
 Register map 2.0 (C stepping)
 -----------------------------
@@ -433,7 +433,7 @@ Where requests meet
    * - A status read while the core is in reset
      - ``STATUS`` reads ``core_in_reset`` = 1 and every other field 0. ``LOCK_COUNT`` and ``MISS_COUNT`` read 0.
    * - A status read just after a core reset ends
-     - ``core_in_reset`` clears within about 10 ``hclk`` cycles, then the fields follow the core.
+     - ``core_in_reset`` clears within four ``hclk`` cycles, then the fields follow the core.
    * - A transfer in the first cycle after ``hresetn`` rises
      - Taken normally.
    * - A transfer while the fabric is in reset
@@ -445,13 +445,13 @@ Where requests meet
    * - Two valid candidates in one word
      - Only the winner (lowest score, then lowest lane, then swap 0) is seen by the lock unit.
    * - A forced mapping change while locked
-     - Delivery ends at the next word not yet read, and restarts with the new mapping at a later sub-frame start. No output word mixes two mappings.
+     - With the new image taking effect in the core at edge L, every word that leaves by edge L + 10 is delivered and none after it. Delivery restarts with the new mapping at a later sub-frame start. No output word mixes two mappings.
    * - A threshold or miss-limit change while locked
      - Takes effect for the words searched after the image lands. Lock is kept unless misses then reach the limit.
    * - A quadrant change seen while locked
      - Reported on the sideband. The remap keeps the quadrants of the lock.
    * - ``CONTROL.enable`` cleared while locked
-     - Lock is lost, ``sb_locked`` falls and delivery ends at the next word not yet read.
+     - Lock is lost. With the new image taking effect in the core at edge L, every word that leaves by edge L + 10 is delivered and none after it. ``sb_locked`` is sampled low from edge L + 3. A report that the lock unit decided before L is still sent, so one can be sampled up to edge L + 2.
 
 Resets
 ------
@@ -463,8 +463,8 @@ Resets
      - Core domain
      - Fabric domain
    * - ``rst_n`` falls
-     - In reset from the third ``clk`` edge. Outputs low, lock lost, copy of the image dropped.
-     - Keeps its registers. ``STATUS.core_in_reset`` reads 1 once synchronized.
+     - In reset from the third ``clk`` edge. Outputs low, lock lost, copy of the image back to reset values.
+     - Keeps its registers. ``STATUS.core_in_reset`` reads 1 within four ``hclk`` cycles.
    * - ``rst_n`` rises
      - Accepts the word at the fifth ``clk`` edge. Hunts once the image has landed.
      - Sends the image again.

@@ -65,7 +65,7 @@ Each sequence has its own mismatch threshold (``THRESHOLD.ax`` and ``THRESHOLD.a
 Search
 ------
 
-For every valid word, the search array tests the window at each of the 16 lane positions. For k of 8 or less the window is lanes k to k + 7 of the current word. For k of 9 or more it is lanes k to 15 of the previous valid word followed by lanes 0 to k - 9 of the current word. After a core reset the previous word reads as zero until the first valid word has entered.
+For every valid word, the search array tests the window at each of the 16 lane positions. For k of 8 or less the window is lanes k to k + 7 of the current word. For k of 9 or more it is lanes k to 15 of the previous valid word followed by lanes 0 to k - 9 of the current word. After a core reset the previous word reads as zero until the first valid word has entered, and the result of that first valid word is not taken when its winner lies at k of 9 or more.
 
 For each position, physical polarization c (X or Y), sequence S (AX or AY) and quadrant q, the score m(c, S, q) is the distance between the window's sign bits of c and S rotated by q. The best quadrant is the one with the least score, the lowest q on a tie. Two candidates are formed at each position:
 
@@ -100,7 +100,7 @@ The lock unit follows the winners through four states.
      - 3
      - Checks the word at a + 58n for every later sub-frame n.
 
-Results of other words are ignored in the confirm and locked states. A failed confirmation returns to hunt, and the word that failed it is not taken as a new first detection. The words are counted in valid words, so idle cycles do not disturb the count.
+Results of other words are ignored in the confirm and locked states. A failed confirmation returns to hunt, and the word that failed it is not taken as a new first detection. The same holds for the word whose miss ends lock. The words are counted in valid words, so idle cycles do not disturb the count.
 
 While locked, the alignment word of a sub-frame is found when the winner for that word has the expected position and swap, whatever its quadrants. A found word sends a report with the quadrants that were seen, and the run of missed sub-frames returns to zero. A quadrant change seen in this way is reported to carrier recovery but does not change the remap, which keeps the quadrants from the lock. Carrier recovery alone corrects a later quadrant slip, so exactly one side acts on it.
 
@@ -113,7 +113,7 @@ Forced mapping
 
 With ``FORCE.enable`` set, the data path uses the programmed lane, swap and quadrants in place of the ones that were found. Search, lock and reports work as before, and delivery still needs lock, because only the lock gives the sub-frame timing. Output word j then holds lanes k_f to 15 of word a + j and lanes 0 to k_f - 1 of word a + j + 1, with k_f the forced lane.
 
-Any change of the mapping that the data path applies (forced mapping switched on or off, or a forced field changed while it is on) ends delivery at the next word that has not yet been read. Delivery restarts with the new mapping at the first sub-frame start that can still be read, by the rule of the next section. No output word mixes two mappings, and a change never makes the buffers serve two reads in one read slot.
+Any change of the mapping that the data path applies (forced mapping switched on or off, even with the values already applied, or a forced field changed while it is on) ends delivery. With the new image taking effect in the core at edge L, every word that leaves by edge L + 10 is delivered and none after it. Delivery restarts with the new mapping at the first sub-frame start that can still be read, by the start rule of the next section. No output word mixes two mappings, and a change never makes the buffers serve two reads in one read slot.
 
 Buffer and delivery
 -------------------
@@ -142,7 +142,7 @@ The report of an alignment word is sampled by carrier recovery at T_e + 9, where
 
 Delivery starts with the first sub-frame start s (s = a + 58n, n = 0, 1, 2 and so on) for which ``sb_locked`` is sampled high no later than edge T_s + 164 (D less the start lead). Lock is declared by the report of word e2 = a + 116 (a + 117 for k of 9 or more), sampled at T_e2 + 9, so delivery starts with sub-frame a when T_e2 - T_a is at most 155 cycles. That holds while the 117 valid words after word a arrive within 155 cycles, which is 75.5% valid cycles. The line rate gives 83%. Below that bound the first delivered sub-frame is a + 58. After a mapping change, delivery restarts in the same way, counted from the edge at which the new image took effect in the core.
 
-A new delivery at a higher lane position than the one before it must not begin less than three valid words after the last delivered word, because the lanes between the two positions would need two pairs in one read slot. Such a delivery begins at the next sub-frame instead. This arises after a slip from k of 8 or less to k of 9 or more, where the new word a is the missed word that ended lock.
+A new delivery at a higher lane position than the one before it must not begin less than three valid words after the last delivered word, because the lanes between the two positions would need two pairs in one read slot. Such a delivery begins at the next sub-frame instead. This arises after a slip from k of 8 or less to k of 9 or more, where the new word a is the missed word that ended lock. The rule does not hold back a restart after a mapping change, which can begin one valid word after the last delivered word. The halt and the new start leave at least nine cycles between the two words, so their reads never share a slot.
 
 The start lead covers the read pipeline. A lane reads on odd cycles only, while lanes at or above k read word a + j and lanes below k read word a + j + 1, so the two groups need new words on either parity. Each lane therefore keeps three words (the pair last read and the upper word of the pair before it), and its read address comes from a tap of the valid delay line ahead of first use.
 
@@ -155,9 +155,7 @@ Output word j reads word a + j + 1, which may enter long after word a + j. The p
 
 With both gaps at most G, this holds for G up to 79. G is set to 64, which leaves 30 cycles of margin. While locked, a gap of G idle edges or fewer changes nothing. When the input has been idle for G + 1 consecutive edges, lock is lost, ``sb_locked`` falls within 12 cycles, and the output words of the last two valid words before the gap are not delivered, because their data may not be in the SRAM. Every earlier output word is delivered. Gaps are counted from the last valid word in every state and judged only while locked.
 
-When lock is lost through missed sub-frames, no word of the sub-frame whose miss ended lock is delivered. When it is lost through ``CONTROL.enable``, delivery ends at the next word that has not been read.
-
-The rule for a loss through missed sub-frames takes precedence over the start of delivery when the first sub-frame a of the next lock begins on the word whose miss ended lock, as it can after a slip from k of 8 or less to k of 9 or more, so delivery then begins at a + 58. Without a forced mapping, the rule of three valid words for a delivery at a higher lane position holds back sub-frame a as well, so the case shows only when the lane position is forced.
+When lock is lost through missed sub-frames, delivery ends before the word whose miss ended lock. A next lock whose sub-frame a begins on that word, as it can after a slip from k of 8 or less to k of 9 or more, is delivered from a + 58. Without a forced mapping the rule of three valid words holds back sub-frame a as well, so the case shows only when the lane position is forced. A next lock whose sub-frame a begins on a later word is delivered from a, by the start rule and the rule of three valid words. When lock is lost through ``CONTROL.enable``, with the new image taking effect in the core at edge L, every word that leaves by edge L + 10 is delivered and none after it.
 
 Clocks, resets and modes
 ------------------------
@@ -188,12 +186,12 @@ Core reset
 - Assertion: the core is reset at the third rising edge after ``rst_n`` falls. From that edge ``dec_valid``, ``dec_sof``, ``sb_valid`` and ``sb_locked`` are low. Words sampled at the first two edges are lost with the reset.
 - Release: the first word accepted is one sampled at the fifth rising edge after ``rst_n`` rises. Its packed write index is 0.
 
-``rst_n`` must stay low for at least four edges of ``clk``. A core reset clears the search pipeline, lock unit, buffer pointers, valid delay line and output registers except ``dec_data``, which holds its last word, and it drops the core's copy of the configuration. The SRAM contents are not cleared. Once the core leaves reset, the fabric sends the configuration image again, and the lock unit starts hunting when it lands. A core reset alone does not disturb the fabric domain, whose registers keep their programmed values. While the core is in reset, status reads report unlocked with ``STATUS.core_in_reset`` set.
+``rst_n`` must stay low for at least four edges of ``clk``. A core reset clears the search pipeline, lock unit, buffer pointers, valid delay line and output registers except ``dec_data``, which holds its last word, and it returns the core's copy of the configuration to the reset values. The words searched before the first image lands are judged with the reset thresholds, and once the image has landed the lock unit can take their winners. The SRAM contents are not cleared. Once the core leaves reset, the fabric sends the configuration image again, and the lock unit starts hunting when it lands. A core reset alone does not disturb the fabric domain, whose registers keep their programmed values. While the core is in reset, status reads report unlocked with ``STATUS.core_in_reset`` set.
 
 Fabric reset
 ~~~~~~~~~~~~
 
-AHB-Lite releases ``hresetn`` synchronously to ``hclk``, and its assertion may be asynchronous. The fabric domain is reset while ``hresetn`` and its two-flop synchronized copy are both low. The release is therefore immediate, and the transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is taken. The assertion takes effect at the third ``hclk`` edge after ``hresetn`` falls. From then until the release, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. ``hresetn`` must stay low for at least four edges of ``hclk``, because an edge that falls just before a clock edge can reach the synchronizer's output one edge late.
+AHB-Lite releases ``hresetn`` synchronously to ``hclk``, and its assertion may be asynchronous. The fabric domain is reset while ``hresetn`` and its two-flop synchronized copy are both low. The release is therefore immediate, and the transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is taken. The assertion takes effect at the third ``hclk`` edge after ``hresetn`` falls. From then until the release, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. ``hresetn`` must stay low for at least four edges of ``hclk``, because an edge that falls just before a clock edge can reach the synchronizer's output one edge late. Once released, ``hresetn`` must stay high for at least two ``hclk`` edges before it falls again, so that the synchronized copy is high when it falls.
 
 A fabric reset returns every register to its reset value. The image is then sent again, so the core takes up the reset values too. A fabric reset alone does not reset the core, and lock is kept. If the reset values change the applied mapping (forced mapping was on), delivery restarts as after any mapping change.
 
@@ -524,7 +522,7 @@ The handshakes of Configuration and status crossings rest on edge counts that de
      - 5.33 ns, sampled at two ``hclk`` edges or more. Holds, with 1.64 ns to spare.
      - 4.29 ns, sampled at two ``hclk`` edges or more. Holds, with 0.86 ns to spare.
 
-Step 6 is the count given in the comments of ``fa_cdc``, with the figures of 888.9 ps and 800 ps, and it assumes a core reset of one edge. In functional operation the core is reset at N + 2 edges when ``rst_n`` is sampled low at N edges. Because ``rst_n`` must stay low for at least four edges, every core reset that this specification allows has at least six edges, and step 7 applies in place of step 6. Only an ``rst_n`` pulse that no ``clk`` edge samples gives a shorter core reset, of two edges. In the grade the late acknowledge can then end the next status request early, so one status transfer can be lost. Step 5 holds in all cases, because a load comes at least ten ``clk`` edges (7.14 ns) after request falls and a copy ends within b + 4 ns = 4.71 ns of it, so no snapshot changes under a copy.
+Step 6 is the count given in the comments of ``fa_cdc``, with the figures of 888.9 ps and 800 ps, and it assumes a core reset of one edge. In functional operation the core is reset at N + 2 edges when ``rst_n`` is sampled low at N edges. Because ``rst_n`` must stay low for at least four edges, every core reset that this specification allows has at least six edges, and step 7 applies in place of step 6. Only an ``rst_n`` pulse that no ``clk`` edge samples gives a shorter core reset, of two edges, in every level. The fabric can miss such a reset. The core then returns its configuration to the reset values while the fabric does not send the image again, so the lock unit stays silent until a register write, and a configuration transfer in flight stalls the handshake until a fabric reset. Step 5 holds in all cases, because a load comes at least ten ``clk`` edges (7.14 ns) after request falls and a copy ends within b + 4 ns = 4.71 ns of it, so no snapshot changes under a copy.
 
 The path from ``rst_n`` to the reset synchronizer takes the same bound, and the edge counts of Core reset do not change.
 
