@@ -186,24 +186,24 @@ signoff_early:
 	signoff run signoff/tangiero_fa.toml --early $(PLACED_DB) --out build/signoff_early
 
 # Hand-off views
+include eco/metal.mk
 include eco/eco.mk
 include eco/c_stepping.mk
 include eco/d_stepping.mk
+include eco/status_ack.mk
 include flow/views.mk
 
 # Continuous integration
-ci:
+ci: status_ack_sources
 	signoff run signoff/tangiero_fa.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) --no-print-directory c_sources
 	signoff run signoff/tangiero_fa_c.toml --only lock,design,bench --out build/signoff/ci_function_c
-	$(MAKE) --no-print-directory d_sources
 	signoff run signoff/tangiero_fa_d.toml --only lock,design,bench --out build/signoff/ci_function_d
 	$(MAKE) --no-print-directory four_state
 	$(MAKE) --no-print-directory ci_flow
 
 # Four-state reset simulation on the RTL, and on the synthesized netlist
 .PHONY: four_state four_state_netlist
-four_state:
+four_state: status_ack_sources
 	scripts/four_state_sim.sh
 
 FOUR_STATE_WORK ?= build/four_state/netlist
@@ -229,15 +229,15 @@ clean_flow:
 # Lock counter saturation, on the RTL and on a copy with the deliberate
 # fault, which must fail
 .PHONY: lock_saturation
-lock_saturation:
-	scripts/lock_saturation.sh
-	scripts/lock_saturation.sh --fault tests/cases/lock_count_wrap.sed
+lock_saturation: status_ack_sources
+	scripts/lock_saturation.sh --rtl $(STATUS_DIR)/base/rtl
+	scripts/lock_saturation.sh --rtl $(STATUS_DIR)/base/rtl --fault tests/cases/lock_count_wrap.sed
 
 # Own target checks and scan shift simulation on the latest database
 TARGETS_DB ?= $(lastword $(wildcard $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/8_grt.odb $(FLOW_DIR)/9_route.odb $(FLOW_DIR)/9_repaired.odb $(FLOW_DIR)/10_final.odb))
 .PHONY: check_targets scan_shift signoff
 check_targets:
-	PLACED_DB=$(TARGETS_DB) openroad -no_init -threads 2 -exit scripts/check_targets.tcl
+	PLACED_DB=$(TARGETS_DB) $(if $(FLOORPLAN_DB),FLOORPLAN_DB=$(FLOORPLAN_DB)) openroad -no_init -threads 2 -exit scripts/check_targets.tcl
 
 SCAN_WORK ?= build/targets/scan_shift
 scan_shift:
@@ -259,8 +259,9 @@ drc_draws:
 	exit $$status
 
 # Whole sign-off
-# Each level's layout is built first: the A stepping's GDS and then the
-# B, C and D ECOs one after another, beside the 1.4 GHz grade's GDS. Each
+# Each level's layout is built first: the A stepping's GDS, the B, C and
+# D ECOs and then each level's status acknowledge patch one after
+# another, beside the 1.4 GHz grade's GDS and its patch. Each
 # ECO route runs at 8 threads and takes up to 13 GB, so no sign-off runs
 # beside it, and its result does not depend on what does. An ECO that
 # fails there is tried once more, and fails its levels, in the second
@@ -283,27 +284,37 @@ SETTINGS_tangiero_fa_fast := LEVEL=tangiero_fa_fast
 # Own scripts of each level, one make goal and its settings an entry
 # The RTL simulations (four-state on the RTL, lock saturation) are the
 # same for every level and run with the A stepping.
-OWN_tangiero_fa := "check_floorplan PLACED_DB=build/flow/10_final.odb" \
-	"check_targets TARGETS_DB=build/flow/10_final.odb" \
-	"scan_shift TARGETS_DB=build/flow/10_final.odb" \
-	four_state four_state_netlist lock_saturation
-OWN_tangiero_fa_b := eco_check \
-	"check_floorplan PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
-	"scan_shift TARGETS_DB=$(ECO_DIR)/b_stepping.odb SCAN_WORK=build/targets/scan_shift_b"
-OWN_tangiero_fa_c := eco_c_check \
-	"check_floorplan PLACED_DB=$(C_ECO_DIR)/c_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
-	"scan_shift TARGETS_DB=$(C_ECO_DIR)/c_stepping.odb SCAN_WORK=build/targets/scan_shift_c" \
-	four_state_c lock_saturation_c "check_spares SPARES_DB=$(C_ECO_DIR)/c_stepping.odb" \
-	"check_spares_fault SPARES_DB=$(C_ECO_DIR)/c_stepping.odb SPARES_BAD_DB=$(C_ECO_DIR)/spares_bad.odb"
-OWN_tangiero_fa_d := eco_d_check \
-	"check_floorplan PLACED_DB=$(D_ECO_DIR)/d_stepping.odb FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
-	"scan_shift TARGETS_DB=$(D_ECO_DIR)/d_stepping.odb SCAN_WORK=build/targets/scan_shift_d" \
-	four_state_d lock_saturation_d check_m1 check_m1_fault \
-	"check_spares_d SPARES_DB=$(D_ECO_DIR)/d_stepping.odb" "check_spares_d_fault SPARES_DB=$(D_ECO_DIR)/d_stepping.odb"
-OWN_tangiero_fa_fast := "check_floorplan PLACED_DB=build/fast/10_final.odb REFERENCE_DB=build/flow/3_pdn.odb" \
-	"check_targets TARGETS_DB=build/fast/10_final.odb" \
-	"scan_shift TARGETS_DB=build/fast/10_final.odb SCAN_WORK=build/targets/scan_shift_fast" \
-	"four_state_netlist FOUR_STATE_WORK=build/four_state/netlist_fast"
+# Each level is judged on its layout after the status acknowledge patch,
+# whose M1 is held to the layout before it by check_m1. The ECO checks
+# hold the B and C ECOs' limits against their bases on the patched
+# layouts, which the patch leaves with the same cells.
+status_db = $(STATUS_DIR)/$(1)/status_ack.odb
+status_m1 = "check_m1 M1_BASE=$(2).def M1_ECO=$(STATUS_DIR)/$(1)/status_ack.def"
+OWN_tangiero_fa := "check_floorplan PLACED_DB=$(call status_db,tangiero_fa) FLOORPLAN_DB=build/flow/2_floorplan.odb" \
+	"check_targets TARGETS_DB=$(call status_db,tangiero_fa) FLOORPLAN_DB=build/flow/2_floorplan.odb" \
+	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa)" \
+	$(call status_m1,tangiero_fa,build/flow/10_final) \
+	four_state four_state_status lock_saturation
+OWN_tangiero_fa_b := "eco_check B_DB=$(call status_db,tangiero_fa_b)" \
+	"check_floorplan PLACED_DB=$(call status_db,tangiero_fa_b) FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
+	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa_b) SCAN_WORK=build/targets/scan_shift_b" \
+	$(call status_m1,tangiero_fa_b,$(ECO_DIR)/b_stepping)
+OWN_tangiero_fa_c := "eco_c_check C_DB=$(call status_db,tangiero_fa_c)" \
+	"check_floorplan PLACED_DB=$(call status_db,tangiero_fa_c) FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
+	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa_c) SCAN_WORK=build/targets/scan_shift_c" \
+	$(call status_m1,tangiero_fa_c,$(C_ECO_DIR)/c_stepping) \
+	four_state_c lock_saturation_c "check_spares SPARES_DB=$(call status_db,tangiero_fa_c)" \
+	"check_spares_fault SPARES_DB=$(call status_db,tangiero_fa_c) SPARES_BAD_DB=$(C_ECO_DIR)/spares_bad.odb"
+OWN_tangiero_fa_d := "eco_d_check D_DB=$(call status_db,tangiero_fa_d)" \
+	"check_floorplan PLACED_DB=$(call status_db,tangiero_fa_d) FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
+	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa_d) SCAN_WORK=build/targets/scan_shift_d" \
+	four_state_d lock_saturation_d check_m1 check_m1_fault $(call status_m1,tangiero_fa_d,$(D_ECO_DIR)/d_stepping) \
+	"check_spares_d SPARES_DB=$(call status_db,tangiero_fa_d)" "check_spares_d_fault SPARES_DB=$(call status_db,tangiero_fa_d)"
+OWN_tangiero_fa_fast := "check_floorplan PLACED_DB=$(call status_db,tangiero_fa_fast) FLOORPLAN_DB=build/fast/2_floorplan.odb REFERENCE_DB=build/flow/3_pdn.odb" \
+	"check_targets TARGETS_DB=$(call status_db,tangiero_fa_fast) FLOORPLAN_DB=build/fast/2_floorplan.odb" \
+	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa_fast) SCAN_WORK=build/targets/scan_shift_fast" \
+	$(call status_m1,tangiero_fa_fast,build/fast/10_final) \
+	four_state_status
 
 SIGNOFF_LAYOUTS := $(if $(filter tangiero_fa tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
 	$(if $(filter tangiero_fa_fast,$(SIGNOFF_LEVELS)),layout_tangiero_fa_fast)
@@ -320,19 +331,23 @@ signoff:
 SIGNOFF_ECOS := $(if $(filter tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_gds) \
 	$(if $(filter tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_c_gds) \
 	$(if $(filter tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_d_gds)
+SIGNOFF_PATCHED := $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_LEVELS)),status_ack_gds_$(level))
 layout_tangiero_fa:
 	@$(MAKE) --no-print-directory gds
 	-@$(MAKE) --no-print-directory $(SIGNOFF_ECOS)
+	-@for goal in $(SIGNOFF_PATCHED); do $(MAKE) --no-print-directory $$goal; done
 
 layout_tangiero_fa_fast:
 	@$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast gds
+	@$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast status_ack_gds_tangiero_fa_fast
 
 # An ECO's failure leaves its level and those built on it unsigned (the
 # ECO fails these targets before their recipes run). The grade's
 # floorplan is held to the A stepping's.
-signoff_tangiero_fa_b own_tangiero_fa_b: eco_gds
-signoff_tangiero_fa_c own_tangiero_fa_c: eco_c_gds
-signoff_tangiero_fa_d own_tangiero_fa_d: eco_d_gds
+signoff_tangiero_fa own_tangiero_fa: status_ack_gds_tangiero_fa
+signoff_tangiero_fa_b own_tangiero_fa_b: status_ack_gds_tangiero_fa_b
+signoff_tangiero_fa_c own_tangiero_fa_c: status_ack_gds_tangiero_fa_c
+signoff_tangiero_fa_d own_tangiero_fa_d: status_ack_gds_tangiero_fa_d
 own_tangiero_fa_fast: pdn
 signoff_tangiero_fa_fast: $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),eco_gds)
 

@@ -1,25 +1,25 @@
 {
   "top": "tangiero_fa",
   "files": [
-    "build/c/rtl/fa_search_pkg.sv",
-    "build/c/rtl/fa_sync.sv",
-    "build/c/rtl/fa_reset_sync.sv",
-    "build/c/rtl/fa_core_reset.sv",
-    "build/c/rtl/fa_fabric_reset.sv",
-    "build/c/rtl/fa_clock_gate.sv",
-    "build/c/rtl/fa_sram_128x64.sv",
-    "build/c/rtl/fa_input.sv",
-    "build/c/rtl/fa_search_slice.sv",
-    "build/c/rtl/fa_search_reduce.sv",
-    "build/c/rtl/fa_search.sv",
-    "build/c/rtl/fa_lock.sv",
-    "build/c/rtl/fa_buffer_ctrl.sv",
-    "build/c/rtl/fa_lane_buffer.sv",
-    "build/c/rtl/fa_crossbar.sv",
-    "build/c/rtl/fa_remap.sv",
-    "build/c/rtl/fa_regs.sv",
-    "build/c/rtl/fa_cdc.sv",
-    "build/c/rtl/tangiero_fa.sv"
+    "build/status_ack/c/rtl/fa_search_pkg.sv",
+    "build/status_ack/c/rtl/fa_sync.sv",
+    "build/status_ack/c/rtl/fa_reset_sync.sv",
+    "build/status_ack/c/rtl/fa_core_reset.sv",
+    "build/status_ack/c/rtl/fa_fabric_reset.sv",
+    "build/status_ack/c/rtl/fa_clock_gate.sv",
+    "build/status_ack/c/rtl/fa_sram_128x64.sv",
+    "build/status_ack/c/rtl/fa_input.sv",
+    "build/status_ack/c/rtl/fa_search_slice.sv",
+    "build/status_ack/c/rtl/fa_search_reduce.sv",
+    "build/status_ack/c/rtl/fa_search.sv",
+    "build/status_ack/c/rtl/fa_lock.sv",
+    "build/status_ack/c/rtl/fa_buffer_ctrl.sv",
+    "build/status_ack/c/rtl/fa_lane_buffer.sv",
+    "build/status_ack/c/rtl/fa_crossbar.sv",
+    "build/status_ack/c/rtl/fa_remap.sv",
+    "build/status_ack/c/rtl/fa_regs.sv",
+    "build/status_ack/c/rtl/fa_cdc.sv",
+    "build/status_ack/c/rtl/tangiero_fa.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,9 +49,9 @@
   "bench": {
     "top": "tangiero_fa_tb",
     "files": [
-      "build/c/tb/fa_sram_monitor_pkg.sv",
-      "build/c/model/fa_model_pkg.sv",
-      "build/c/tb/tangiero_fa_tb.sv"
+      "build/status_ack/c/tb/fa_sram_monitor_pkg.sv",
+      "build/status_ack/c/model/fa_model_pkg.sv",
+      "build/status_ack/c/tb/tangiero_fa_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/c/model/fa_model_pkg.sv",
+  "model": "build/status_ack/c/model/fa_model_pkg.sv",
   "macros": [
     "fakeram7_128x64"
   ],

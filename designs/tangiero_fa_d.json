@@ -1,25 +1,25 @@
 {
   "top": "tangiero_fa",
   "files": [
-    "build/d/rtl/fa_search_pkg.sv",
-    "build/d/rtl/fa_sync.sv",
-    "build/d/rtl/fa_reset_sync.sv",
-    "build/d/rtl/fa_core_reset.sv",
-    "build/d/rtl/fa_fabric_reset.sv",
-    "build/d/rtl/fa_clock_gate.sv",
-    "build/d/rtl/fa_sram_128x64.sv",
-    "build/d/rtl/fa_input.sv",
-    "build/d/rtl/fa_search_slice.sv",
-    "build/d/rtl/fa_search_reduce.sv",
-    "build/d/rtl/fa_search.sv",
-    "build/d/rtl/fa_lock.sv",
-    "build/d/rtl/fa_buffer_ctrl.sv",
-    "build/d/rtl/fa_lane_buffer.sv",
-    "build/d/rtl/fa_crossbar.sv",
-    "build/d/rtl/fa_remap.sv",
-    "build/d/rtl/fa_regs.sv",
-    "build/d/rtl/fa_cdc.sv",
-    "build/d/rtl/tangiero_fa.sv"
+    "build/status_ack/d/rtl/fa_search_pkg.sv",
+    "build/status_ack/d/rtl/fa_sync.sv",
+    "build/status_ack/d/rtl/fa_reset_sync.sv",
+    "build/status_ack/d/rtl/fa_core_reset.sv",
+    "build/status_ack/d/rtl/fa_fabric_reset.sv",
+    "build/status_ack/d/rtl/fa_clock_gate.sv",
+    "build/status_ack/d/rtl/fa_sram_128x64.sv",
+    "build/status_ack/d/rtl/fa_input.sv",
+    "build/status_ack/d/rtl/fa_search_slice.sv",
+    "build/status_ack/d/rtl/fa_search_reduce.sv",
+    "build/status_ack/d/rtl/fa_search.sv",
+    "build/status_ack/d/rtl/fa_lock.sv",
+    "build/status_ack/d/rtl/fa_buffer_ctrl.sv",
+    "build/status_ack/d/rtl/fa_lane_buffer.sv",
+    "build/status_ack/d/rtl/fa_crossbar.sv",
+    "build/status_ack/d/rtl/fa_remap.sv",
+    "build/status_ack/d/rtl/fa_regs.sv",
+    "build/status_ack/d/rtl/fa_cdc.sv",
+    "build/status_ack/d/rtl/tangiero_fa.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,9 +49,9 @@
   "bench": {
     "top": "tangiero_fa_tb",
     "files": [
-      "build/d/tb/fa_sram_monitor_pkg.sv",
-      "build/d/model/fa_model_pkg.sv",
-      "build/d/tb/tangiero_fa_tb.sv"
+      "build/status_ack/d/tb/fa_sram_monitor_pkg.sv",
+      "build/status_ack/d/model/fa_model_pkg.sv",
+      "build/status_ack/d/tb/tangiero_fa_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/d/model/fa_model_pkg.sv",
+  "model": "build/status_ack/d/model/fa_model_pkg.sv",
   "macros": [
     "fakeram7_128x64"
   ],

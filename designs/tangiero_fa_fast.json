@@ -1,25 +1,25 @@
 {
   "top": "tangiero_fa",
   "files": [
-    "rtl/fa_search_pkg.sv",
-    "rtl/fa_sync.sv",
-    "rtl/fa_reset_sync.sv",
-    "rtl/fa_core_reset.sv",
-    "rtl/fa_fabric_reset.sv",
-    "rtl/fa_clock_gate.sv",
-    "rtl/fa_sram_128x64.sv",
-    "rtl/fa_input.sv",
-    "rtl/fa_search_slice.sv",
-    "rtl/fa_search_reduce.sv",
-    "rtl/fa_search.sv",
-    "rtl/fa_lock.sv",
-    "rtl/fa_buffer_ctrl.sv",
-    "rtl/fa_lane_buffer.sv",
-    "rtl/fa_crossbar.sv",
-    "rtl/fa_remap.sv",
-    "rtl/fa_regs.sv",
-    "rtl/fa_cdc.sv",
-    "rtl/tangiero_fa.sv"
+    "build/status_ack/base/rtl/fa_search_pkg.sv",
+    "build/status_ack/base/rtl/fa_sync.sv",
+    "build/status_ack/base/rtl/fa_reset_sync.sv",
+    "build/status_ack/base/rtl/fa_core_reset.sv",
+    "build/status_ack/base/rtl/fa_fabric_reset.sv",
+    "build/status_ack/base/rtl/fa_clock_gate.sv",
+    "build/status_ack/base/rtl/fa_sram_128x64.sv",
+    "build/status_ack/base/rtl/fa_input.sv",
+    "build/status_ack/base/rtl/fa_search_slice.sv",
+    "build/status_ack/base/rtl/fa_search_reduce.sv",
+    "build/status_ack/base/rtl/fa_search.sv",
+    "build/status_ack/base/rtl/fa_lock.sv",
+    "build/status_ack/base/rtl/fa_buffer_ctrl.sv",
+    "build/status_ack/base/rtl/fa_lane_buffer.sv",
+    "build/status_ack/base/rtl/fa_crossbar.sv",
+    "build/status_ack/base/rtl/fa_remap.sv",
+    "build/status_ack/base/rtl/fa_regs.sv",
+    "build/status_ack/base/rtl/fa_cdc.sv",
+    "build/status_ack/base/rtl/tangiero_fa.sv"
   ],
   "inc": [],
   "clocks": [
@@ -49,9 +49,9 @@
   "bench": {
     "top": "tangiero_fa_tb",
     "files": [
-      "tb/fa_sram_monitor_pkg.sv",
-      "model/fa_model_pkg.sv",
-      "tb/tangiero_fa_tb.sv"
+      "build/status_ack/base/tb/fa_sram_monitor_pkg.sv",
+      "build/status_ack/base/model/fa_model_pkg.sv",
+      "build/status_ack/base/tb/tangiero_fa_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/fa_model_pkg.sv",
+  "model": "build/status_ack/base/model/fa_model_pkg.sv",
   "macros": [
     "fakeram7_128x64"
   ],

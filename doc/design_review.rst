@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23), reading it against the C stepping (level ``tangiero_fa_c``) five more (DR-24 to DR-28), and reading it against the D stepping (level ``tangiero_fa_d``) five more (DR-29 to DR-33). Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
+The plan was reviewed before design work by reading it against the requirements, for faults in ordinary operation, at limits, at errors and mode changes, and against the budgets. A second reading of the plan gave four more cases (DR-15 to DR-18). Reading the plan against the 1.4 GHz speed grade (level ``tangiero_fa_fast``) gave five more (DR-19 to DR-23), reading it against the C stepping (level ``tangiero_fa_c``) five more (DR-24 to DR-28), and reading it against the D stepping (level ``tangiero_fa_d``) five more (DR-29 to DR-33). Reading the fabric reset against the status crossing gave one more (DR-34), after the steppings were released. Each row gives the failing case, its severity, the fix taken into the specification and the test or run that covers it. A test named here is a run of the top-level testbench (``+test=NAME``). A row whose cover does not exist yet says so.
 
 Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off run, and it covers every row from DR-1 to DR-18. Run r15, a clean ``make signoff`` from a fresh clone of commit 0f76816, gave the same layout and passed every check again, so each r13 figure below holds for r15 as well. Every testbench run named in those rows passed in both on the RTL and on the synthesized and final netlists. Rows DR-19 to DR-23 are covered by run r26, the grade's third build, whose sign-off passed with every own script (``runs/r26_fast_signed_off.rst``), and again by the release run r27, which gave the same DEF and figures.
 
@@ -179,3 +179,8 @@ Run r13 (RTL commit 5249862, flow commit 12b4496) is the first whole sign-off ru
      - low
      - The record lists the windows that hold changed wiring or cut stubs, and draws with further seeds run until each has been checked, at most twelve, any window left listed.
      - Run r33: ``scripts/drc_windows.py --changed`` lists 8 windows with changed wiring or cuts. Twelve draws (the default and seeds 2 to 12) passed with no marker in a judged rule and checked 234 of the 325 windows, among them 4 of the 8. Windows (23, 7), (24, 5), (24, 6) and (24, 7), at x 223 to 242 um and y 47 to 76 um, were in no draw and stay unchecked.
+   * - DR-34
+     - The plan said that a fabric reset returns every register to its reset value and that a status read is at most 60 ns behind the core. The fabric reset cleared the status acknowledge, so no snapshot crossed while the fabric was in reset, and the first reads after a release showed the core as it was before the reset (277 ns behind after a loss of lock during a reset held 120 ns past it).
+     - medium
+     - The fabric reset leaves the status acknowledge alone, so ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` keep following the core through a fabric reset, and only the RW registers return to their reset values (Fabric reset, Status acknowledge patch). Every level takes the change as a metal-only patch of its routed layout.
+     - ``resets``: after its core and fabric resets, a fabric reset held while the core loses lock, gains lock and misses a sub-frame, and reads of all three registers from the first cycle after each release, each within 60 ns of the core. It fails on the released RTL of every register map and passes on the patched RTL. Run r35 signs off the patched layouts.

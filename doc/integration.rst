@@ -11,10 +11,12 @@ The C stepping (level ``tangiero_fa_c``) is a functional ECO of the routed B dat
 
 The D stepping (level ``tangiero_fa_d``) is a metal-only revision of the routed C database that gives register map 2.1: ``ID`` reads 0x4641_0201 and a write to a read-only register gets the ERROR response. It changes only V1, M2, V2, M3, V3 and M4, with seven of the C stepping's spare gates, so its base layers and every layer from V4 up are the C stepping's. It passed every check of its sign-off but the record of its own figures on the development build in run r33, which then renewed that record, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF, the C stepping's. It is not part of a release yet.
 
+Every level carries the status acknowledge patch, a metal-only change of its routed layout that lets status snapshots cross while the fabric is in reset, so ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` follow the core through a fabric reset (register maps 1.0, 2.0 and 2.1 alike). It moves one input of one AND2 in ``u_cdc`` on V1 to M3 and changes no cell, pin, clock or scan path, and run r35 signed the patched layouts off. The databases delivered with the views are the patched ones, ``build/status_ack/LEVEL/status_ack.*``, and the committed abstracts and models did not change.
+
 Views
 -----
 
-``make views`` writes every view of the A stepping into ``build/views/tangiero_fa``, and ``views/`` holds the committed copies of its abstract and models.
+``make views`` writes every view of the A stepping into ``build/views/tangiero_fa``, from the A database after the status acknowledge patch (``build/status_ack/tangiero_fa/status_ack.*``), and ``views/`` holds the committed copies of its abstract and models.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +40,7 @@ Views
    * - ``readback.txt``
      - Pin counts and example arcs read back from the views
 
-The B stepping's views are written the same way into ``build/views/tangiero_fa_b``, with ``tangiero_fa_b`` in place of ``tangiero_fa`` in every file name, from the ECO's database, parasitics and GDS (``build/eco/b_stepping.*``), and ``views/`` holds its abstract and models beside the A stepping's.
+The B stepping's views are written the same way into ``build/views/tangiero_fa_b``, with ``tangiero_fa_b`` in place of ``tangiero_fa`` in every file name, from the B database after the status acknowledge patch (``build/status_ack/tangiero_fa_b/status_ack.*``), and ``views/`` holds its abstract and models beside the A stepping's.
 
 The two revisions have the same ports, pins, outline, macros, supply pins and clock tree topology. Their abstracts differ only in the cell name, so you can swap one revision for the other without changing the top's floorplan or routing. They differ in these ways:
 
@@ -66,11 +68,11 @@ The two revisions have the same ports, pins, outline, macros, supply pins and cl
 
 The figures of the two lower rows are the read-back of each model in ``readback.txt`` (run r17). Time the top once with each revision's models, because their arcs differ.
 
-The C stepping's views are written the same way into ``build/views/tangiero_fa_c``, with ``tangiero_fa_c`` in every file name, from the functional ECO's database, parasitics and GDS (``build/eco_c/c_stepping.*``), and ``views/`` holds its abstract and models beside the others. Its SDC files are the B stepping's: 10 ps hold uncertainty and a 100 ps transition limit. Its abstract is byte for byte the B stepping's but for the comment that names the level, because the ECO keeps the B outline, pins, SRAMs and grid (the sign-off's ``[frozen]`` check). Its netlist, SPEF and GDS are the B database with 513 cells added and 288 removed by the counter-clear patch and 72 groups of spare cells (576 cells, ``spare_*``, inputs tied, outputs open, held fixed), with the changed nets routed again. Its models differ from the B stepping's by small amounts on 1,143 of the 1,171 pins of the SS model, because the rerouted nets were extracted again; the read-back figures of the table above (clock to ``sb_valid``, ``rx_data[0]`` hold) are the B stepping's to 0.1 ps at each corner (run r30). Software tells the C stepping apart by its ``ID`` (see the interface guide, Telling the steppings apart).
+The C stepping's views are written the same way into ``build/views/tangiero_fa_c``, with ``tangiero_fa_c`` in every file name, from the C database after the status acknowledge patch (``build/status_ack/tangiero_fa_c/status_ack.*``), and ``views/`` holds its abstract and models beside the others. Its SDC files are the B stepping's: 10 ps hold uncertainty and a 100 ps transition limit. Its abstract is byte for byte the B stepping's but for the comment that names the level, because the ECO keeps the B outline, pins, SRAMs and grid (the sign-off's ``[frozen]`` check). Its netlist, SPEF and GDS are the B database with 513 cells added and 288 removed by the counter-clear patch and 72 groups of spare cells (576 cells, ``spare_*``, inputs tied, outputs open, held fixed), with the changed nets routed again. Its models differ from the B stepping's by small amounts on 1,143 of the 1,171 pins of the SS model, because the rerouted nets were extracted again; the read-back figures of the table above (clock to ``sb_valid``, ``rx_data[0]`` hold) are the B stepping's to 0.1 ps at each corner (run r30). Software tells the C stepping apart by its ``ID`` (see the interface guide, Telling the steppings apart).
 
-The D stepping's views are written the same way into ``build/views/tangiero_fa_d`` from the metal-only ECO's database, parasitics and GDS (``build/eco_d/d_stepping.*``), and ``views/`` holds its abstract and models. Its SDC files are the B stepping's. Its abstract is byte for byte the C stepping's but for the comment that names the level. Its netlist is the C netlist with seven spares reconnected and two pins moved, and its GDS differs from C's only in the wiring of the 17 changed nets. Its models differ from the C stepping's on 73 of the 1,171 pins of the SS model, all of them ``hclk``, ``hresetn`` and AHB-Lite pins, because the patch sits in the address-phase logic of ``u_regs``. The read-back figures of the table above are the C stepping's to 0.1 ps at each corner (run r33). Software tells the D stepping apart by bits 31:8 and 7:0 of its ``ID``.
+The D stepping's views are written the same way into ``build/views/tangiero_fa_d`` from the D database after the status acknowledge patch (``build/status_ack/tangiero_fa_d/status_ack.*``), and ``views/`` holds its abstract and models. Its SDC files are the B stepping's. Its abstract is byte for byte the C stepping's but for the comment that names the level. Its netlist is the C netlist with seven spares reconnected and two pins moved, and its GDS differs from C's only in the wiring of the 17 changed nets. Its models differ from the C stepping's on 73 of the 1,171 pins of the SS model, all of them ``hclk``, ``hresetn`` and AHB-Lite pins, because the patch sits in the address-phase logic of ``u_regs``. The read-back figures of the table above are the C stepping's to 0.1 ps at each corner (run r33). Software tells the D stepping apart by bits 31:8 and 7:0 of its ``ID``.
 
-The 1.4 GHz grade's views are written the same way into ``build/views/tangiero_fa_fast``, with ``tangiero_fa_fast`` in every file name, from the grade's own routed database, parasitics and GDS (``build/fast/10_final.*`` and ``build/fast/final.gds``), and ``views/`` holds its abstract and models beside the steppings'. Its abstract is byte for byte the A stepping's but for the comment that names the level, because the grade keeps the A stepping's outline, pins, SRAM placement and grid. Everything inside the outline was built again from synthesis at 714.3 ps: placement, clock tree and routing are the grade's own, so its netlist, SPEF and GDS are not an edit of the A stepping's. The grade differs from the A stepping in these ways:
+The 1.4 GHz grade's views are written the same way into ``build/views/tangiero_fa_fast``, with ``tangiero_fa_fast`` in every file name, from the grade's own routed database after the status acknowledge patch (``build/status_ack/tangiero_fa_fast/status_ack.*``), and ``views/`` holds its abstract and models beside the steppings'. Its abstract is byte for byte the A stepping's but for the comment that names the level, because the grade keeps the A stepping's outline, pins, SRAM placement and grid. Everything inside the outline was built again from synthesis at 714.3 ps: placement, clock tree and routing are the grade's own, so its netlist, SPEF and GDS are not an edit of the A stepping's. The grade differs from the A stepping in these ways:
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +104,7 @@ The grade's figures are the read-back of its models in ``readback.txt`` (run r26
 Building the views
 ------------------
 
-``make views`` depends on the ``gds`` and ``eco_gds`` targets of both levels' flows, so it brings the flows and the ECO up to date first and then writes the A views from ``build/flow/10_final.odb``, ``10_final.spef`` and ``final.gds``, the B views from ``build/eco/b_stepping.odb``, ``b_stepping.spef`` and ``b_stepping.gds``, and the grade's views from ``build/fast/10_final.odb``, ``10_final.spef`` and ``final.gds``. Those three routed databases are the ones delivered with the views. ``make view_level VIEWS_LEVEL=tangiero_fa_fast LEVEL=tangiero_fa_fast`` writes the grade's views alone. Writing the views takes about five minutes for each revision once the flow is current. A view is written again only when the content or the path of its inputs has changed, and each step keeps its log beside the views.
+``make views`` depends on each level's ``status_ack_gds_LEVEL`` target, so it brings the flows, the ECOs and the patches up to date first and then writes each level's views from ``build/status_ack/LEVEL/status_ack.odb``, ``status_ack.spef`` and ``status_ack.gds``. Those routed databases are the ones delivered with the views. ``make view_level VIEWS_LEVEL=tangiero_fa_fast LEVEL=tangiero_fa_fast`` writes the grade's views alone. Writing the views takes about five minutes for each level once the layouts are current. A view is written again only when the content or the path of its inputs has changed, and each step keeps its log beside the views.
 
 You can take the views from another routed database by naming it, for example ``make views VIEWS_DB=path/10_final.odb VIEWS_SPEF=path/10_final.spef VIEWS_GDS=path/final.gds``. The flow is then left alone. A single view is built with ``make view_lef``, ``view_netlist``, ``view_liberty``, ``view_sdc``, ``view_spef`` or ``view_gds``.
 

@@ -217,7 +217,7 @@ Registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore 
      - 0
      - Sub-frames missed while locked, the miss that ends lock included, saturating
 
-``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames, and reads 0 outside the locked state. The counters are cleared by a core reset, and from map 2.0 on also by ``COMMAND.clear_counts``.
+``STATUS.state`` is 0 hunt, 1 confirm 1, 2 confirm 2 and 3 locked. ``STATUS.lane``, ``swap``, ``quad_x`` and ``quad_y`` give the hypothesis of the last report. ``STATUS.miss_run`` is the current run of missed sub-frames, and reads 0 outside the locked state. The counters are cleared by a core reset, and from map 2.0 on also by ``COMMAND.clear_counts``. The reset values of ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` are those of a core reset, because a fabric reset leaves them following the core.
 
 ``STATUS.image_pending`` is 1 from a write to any RW register, or from the end of either reset, until the transfer that carries the new image has been acknowledged by the core. Poll it to know when a setting has taken effect. An image lands in the core within 40 ns of the write, or of the end of the reset, that starts it, a transfer in flight included. While the core is in reset it reads 0 with the other fields, and it reads 1 from the end of the core reset until the image has landed.
 
@@ -436,6 +436,8 @@ Where requests meet
      - ``core_in_reset`` clears within four ``hclk`` cycles, then the fields follow the core.
    * - A transfer in the first cycle after ``hresetn`` rises
      - Taken normally.
+   * - A status read in the first cycle after ``hresetn`` rises
+     - ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` are at most 60 ns behind the core, as at any other time. A loss of lock during the fabric reset shows in the state and the counters.
    * - A transfer while the fabric is in reset
      - Ignored, with ``ahb_hreadyout`` high and OKAY.
    * - A fabric reset that takes effect during an ERROR response
@@ -469,8 +471,8 @@ Resets
      - Accepts the word at the fifth ``clk`` edge. Hunts once the image has landed.
      - Sends the image again.
    * - ``hresetn`` falls
-     - Keeps running and keeps lock.
-     - In reset from the third ``hclk`` edge. Registers return to reset values.
+     - Keeps running, and keeps or loses lock as usual.
+     - In reset from the third ``hclk`` edge. The RW registers return to reset values. ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` keep following the core.
    * - ``hresetn`` rises
      - Takes the reset-value image when it lands.
      - Takes the transfer at the first edge with ``hresetn`` high and sends the image.

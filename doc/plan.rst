@@ -193,7 +193,7 @@ Fabric reset
 
 AHB-Lite releases ``hresetn`` synchronously to ``hclk``, and its assertion may be asynchronous. The fabric domain is reset while ``hresetn`` and its two-flop synchronized copy are both low. The release is therefore immediate, and the transfer whose address phase is sampled at the first ``hclk`` edge with ``hresetn`` high is taken. The assertion takes effect at the third ``hclk`` edge after ``hresetn`` falls. From then until the release, ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is 0 and transfers are ignored. ``hresetn`` must stay low for at least four edges of ``hclk``, because an edge that falls just before a clock edge can reach the synchronizer's output one edge late. Once released, ``hresetn`` must stay high for at least two ``hclk`` edges before it falls again, so that the synchronized copy is high when it falls.
 
-A fabric reset returns every register to its reset value. The image is then sent again, so the core takes up the reset values too. A fabric reset alone does not reset the core, and lock is kept. If the reset values change the applied mapping (forced mapping was on), delivery restarts as after any mapping change.
+A fabric reset returns the read-write registers to their reset values. The image is then sent again, so the core takes up the reset values too. A fabric reset alone does not reset the core, which keeps or loses lock as usual. Status snapshots keep crossing while the fabric is in reset, so ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` keep following the core, and a read in the first cycle after the release is at most 60 ns behind it. If the reset values change the applied mapping (forced mapping was on), delivery restarts as after any mapping change.
 
 Configuration and status crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -855,12 +855,12 @@ Masks
 
 A V1 landing of VIA12 is 22 nm tall in M1, so it lies wholly inside a pin only on an upright bar. Nearly half of C's landings reach beyond their pin, and removing or adding such a landing changes the M1 mask. The route therefore keeps every landing that still serves a pin, and the spare inputs were chosen so that every tie landing removed lies inside its pin (an AOI21 serves as a NAND2 or an inverter where its third pin's tie landing reaches out).
 
-``make eco_d`` runs on the final C database:
+``make eco_d`` runs the scripts of every metal-only change on the final C database, with ``eco/d_patch.tcl`` as its patch:
 
-1. ``eco/d_stepping.tcl`` connects the spares and moves the pins, and writes the plan. A new net is routed whole. A base net keeps its C wiring. A pin that it lost is cut away, and each pin that it gained is reached by a branch to its nearest existing input pin, which takes a second landing beside the first.
-2. ``eco/d_hold.py`` writes a scratch DEF in which every net that is not routed is special wiring with the same shapes, so the router can neither move nor rip it up. It cuts the wiring of each lost pin back to the nearest junction on M2 to M4, keeping a short wire on a landing that stays, and stops if a cut would touch M1 or V4 and above. It also puts V1 keep-outs over the parts of each pin to be reached that are too low for a whole landing.
-3. ``eco/d_stepping_route.tcl`` routes the new nets and the branches on M2 to M4 in that scratch layout and stops on any violation. A violation between a branch and its own net's held wiring is counted apart, because the two are one net again once merged.
-4. ``eco/d_stepping_final.tcl`` adds the routed wiring to the patched database statement by statement, writes the database, DEF and netlist and extracts the parasitics.
+1. ``eco/metal_patch.tcl`` connects the spares and moves the pins that the patch names, and writes the plan. A new net is routed whole. A base net keeps its C wiring. A pin that it lost is cut away, and each pin that it gained is reached by a branch to its nearest existing input pin, which takes a second landing beside the first.
+2. ``eco/metal_hold.py`` writes a scratch DEF in which every net that is not routed is special wiring with the same shapes, so the router can neither move nor rip it up. It cuts the wiring of each lost pin back to the nearest junction on M2 to M4, keeping a short wire on a landing that stays, and stops if a cut would touch M1 or V4 and above. It also puts V1 keep-outs over the parts of each pin to be reached that are too low for a whole landing.
+3. ``eco/metal_route.tcl`` routes the new nets and the branches on M2 to M4 in that scratch layout and stops on any violation. A violation between a branch and its own net's held wiring is counted apart, because the two are one net again once merged.
+4. ``eco/metal_final.tcl`` adds the routed wiring to the patched database statement by statement, writes the database, DEF and netlist and extracts the parasitics.
 
 The sign-off's ``[frozen]`` table holds the base layers (every cell, fill and taps included, in its C place), the clock tree, the pins, the pin order, the outline and every shape on V4 and above. ``make check_m1`` holds M1: every M1 shape of D is in C and back, apart from V1 landings that lie wholly inside a pin.
 
@@ -874,3 +874,15 @@ Results
 
 Run r33 built the D stepping on the development build, and its sign-off passed with ``--record`` (``runs/r33_d_stepping_signoff.rst``). The ECO takes 5 minutes at 8 threads and gives the same DEF when run again. Seven spares are used and two pins moved. The ``frozen`` figures are 0 cells added, removed, resized or moved and 17 nets rerouted, which are the changed nets. The new wiring is 27.3 um on M2, 162.4 um on M3 and 13.7 um on M4 with 160 vias on V1 to V3, and the cuts remove 14.9 um of M2 and M3 and 27 vias. ``make check_m1`` finds the M1 mask unchanged, with 32 new landings wholly inside their pins. Setup at SS is +32.3 ps, the C stepping's core-reset path, and the patched AHB endpoints keep more than 400 ps. Hold at FF is +4.0 ps, and every clock figure is the C stepping's. The tapped nets reach at most 85.1 ps at SS. After the change every kind of spare is within 29.2 um of every standard cell, and the inverter, NAND2 and AOI21 are the kinds that a further change finds farther than 20 um away in places.
 
+
+Status acknowledge patch
+------------------------
+
+Every level carries the status acknowledge patch, a metal-only change of its routed layout. In ``fa_cdc`` the fabric reset no longer clears the status acknowledge, so status snapshots keep crossing while the fabric is in reset (Fabric reset). The released RTL, testbench and model and the C and D patches stay as they are. ``make status_ack_sources`` applies ``eco/status_ack_rtl.patch`` and ``eco/status_ack_bench.patch`` after each level's own patches, to copies under ``build/status_ack`` (``base`` for the A and B steppings and the 1.4 GHz grade, ``c`` and ``d`` for the C and D steppings), and the design files list them. ``make status_ack_synth_LEVEL`` synthesizes each copy with the level's settings, and that netlist is the level's ``files.synth``.
+
+Patch
+~~~~~
+
+In every level the acknowledge's next state comes from one AND2 (``u_cdc/_1526_``) of the synchronized request and the inverted fabric reset. ``eco/status_ack.tcl`` finds that gate from the acknowledge register, checks its two inputs by their drivers, and moves the input on the inverted fabric reset to the request's net. The gate then passes the request alone. No cell is added, removed or moved, and the clock tree and scan chains stay as they are.
+
+``make status_ack_LEVEL`` runs the patch on the level's final layout with the scripts of every metal-only change (``eco/metal_patch.tcl``, ``eco/metal_hold.py``, ``eco/metal_route.tcl`` and ``eco/metal_final.tcl``, described under D stepping). The inverted fabric reset is cut free of the gate's pin, and the request's net reaches it by a branch on M2 to M4 from its nearest existing input pin. The sign-off's ``[frozen]`` table of each level holds the base layers, the clock tree, the pins, the pin order, the outline and every shape on V4 and above against the layout before the patch, and ``make check_m1`` holds M1. The B and C ECO checks (``make eco_check``, ``make eco_c_check``) judge the patched B and C layouts against their ECO bases, which the patch leaves with the same cells.

@@ -33,13 +33,15 @@ c_sources:
 	$(call patched_sources,$(C_DIR),$(C_PATCHES),c_sources)
 
 # Synthesis of the patched RTL, with the A stepping's settings
+# ORFS's make in work folder $(1) on the RTL of copy $(2)
+copy_orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	VERILOG_FILES="$(addprefix $(CURDIR)/$(2)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))"
 C_ORFS_WORK := $(C_DIR)/orfs
 C_SYNTH_NETLIST := $(C_ORFS_WORK)/results/asap7/tangiero_fa/base/1_2_yosys.v
-C_ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
-	WORK_HOME=$(CURDIR)/$(C_ORFS_WORK) NUM_CORES=$(FLOW_THREADS) \
-	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	VERILOG_FILES="$(addprefix $(CURDIR)/,$(C_RTL))"
+C_ORFS_MAKE := $(call copy_orfs_make,$(C_ORFS_WORK),$(C_DIR))
 
 c_synth: c_sources
 	$(call stage,c_synth,$(C_RTL) flow/config.mk constraints/func.sdc,$(C_SYNTH_NETLIST), \
@@ -91,23 +93,25 @@ include eco/c_spares.mk
 # sign-off mode's SDC list, then the targets on the C database
 C_CONFIG := signoff/tangiero_fa_c.toml
 .PHONY: eco_c_check four_state_c
+# C_DB chooses the C layout, the ECO's own by default.
+C_DB ?= $(C_ECO_DIR)/c_stepping.odb
 eco_c_check: eco_c
 	@status=0; \
-	BASE_DB=$(ECO_DIR)/b_stepping.odb ECO_DB=$(C_ECO_DIR)/c_stepping.odb ECO_CHANGE_LIMIT_PCT=1 ECO_MOVE_LIMIT_UM=0 \
+	BASE_DB=$(ECO_DIR)/b_stepping.odb ECO_DB=$(C_DB) ECO_CHANGE_LIMIT_PCT=1 ECO_MOVE_LIMIT_UM=0 \
 	  ECO_IGNORE='spare_*' ECO_NEW_SINKS=1 openroad -no_init -threads 2 -exit scripts/check_eco.tcl || status=1; \
-	$(call check_b_modes,$(C_ECO_DIR)/c_stepping.odb,$(C_CONFIG),$(C_ECO_DIR)) \
-	PLACED_DB=$(C_ECO_DIR)/c_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
+	$(call check_b_modes,$(C_DB),$(C_CONFIG),$(patsubst %/,%,$(dir $(C_DB)))) \
+	PLACED_DB=$(C_DB) FLOORPLAN_DB=$(ECO_FLOORPLAN) \
 	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status
 
 # Four-state reset simulation on the C netlist
-four_state_c: c_synth
-	scripts/four_state_sim.sh --netlist $(C_SYNTH_NETLIST) --work build/four_state/netlist_c
+four_state_c: status_ack_synth_tangiero_fa_c
+	scripts/four_state_sim.sh --netlist $(call status_ack_netlist,tangiero_fa_c) --work build/four_state/netlist_c
 
 # Counter clear at saturation on the C RTL, then the clear dropped
 .PHONY: lock_saturation_c
-lock_saturation_c: c_sources
-	scripts/lock_saturation.sh --rtl $(C_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
+lock_saturation_c: status_ack_sources
+	scripts/lock_saturation.sh --rtl $(STATUS_DIR)/c/rtl --testbench tests/lock_saturation_clear_tb.sv \
 	  --work build/lock_saturation/clear_clean
-	scripts/lock_saturation.sh --rtl $(C_DIR)/rtl --testbench tests/lock_saturation_clear_tb.sv \
+	scripts/lock_saturation.sh --rtl $(STATUS_DIR)/c/rtl --testbench tests/lock_saturation_clear_tb.sv \
 	  --fault tests/cases/clear_dropped.sed --work build/lock_saturation/clear_fault

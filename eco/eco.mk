@@ -53,11 +53,13 @@ $(foreach mode,func shift,ECO_DB=$(1) B_MODE=$(mode) B_SDC="$(call mode_sdc,$(2)
 	  openroad -no_init -threads 2 -exit scripts/check_b_constraints.tcl || status=1;)
 endef
 
+# B_DB chooses the B layout, the ECO's own by default.
+B_DB ?= $(ECO_DIR)/b_stepping.odb
 eco_check: eco
 	@status=0; \
-	BASE_DB=$(ECO_BASE) ECO_DB=$(ECO_DIR)/b_stepping.odb \
+	BASE_DB=$(ECO_BASE) ECO_DB=$(B_DB) \
 	  openroad -no_init -threads 2 -exit scripts/check_eco.tcl || status=1; \
-	$(call check_b_modes,$(ECO_DIR)/b_stepping.odb,$(B_CONFIG),$(ECO_DIR)) \
-	PLACED_DB=$(ECO_DIR)/b_stepping.odb FLOORPLAN_DB=$(ECO_FLOORPLAN) \
+	$(call check_b_modes,$(B_DB),$(B_CONFIG),$(patsubst %/,%,$(dir $(B_DB)))) \
+	PLACED_DB=$(B_DB) FLOORPLAN_DB=$(ECO_FLOORPLAN) \
 	  openroad -no_init -threads 2 -exit scripts/check_targets.tcl || status=1; \
 	exit $$status

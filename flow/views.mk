@@ -1,38 +1,20 @@
 # Hand-off views
 # Each level's views are written in a make of their own, which
-# VIEWS_LEVEL selects: tangiero_fa is the base (A stepping),
-# tangiero_fa_b the B stepping after its ECO, and tangiero_fa_fast the
-# 1.4 GHz grade, whose make also gives LEVEL=tangiero_fa_fast, and
-# tangiero_fa_c the C stepping after its functional ECO, and
-# tangiero_fa_d the D stepping after its metal-only ECO.
+# VIEWS_LEVEL selects: tangiero_fa (A stepping), tangiero_fa_b,
+# tangiero_fa_c and tangiero_fa_d (B, C and D steppings), and
+# tangiero_fa_fast (1.4 GHz grade), whose make also gives
+# LEVEL=tangiero_fa_fast.
 
 VIEWS_LEVEL ?= tangiero_fa
 VIEWS_DIR := build/views/$(VIEWS_LEVEL)
-ifeq ($(VIEWS_LEVEL),tangiero_fa_b)
-VIEWS_DB ?= $(ECO_DIR)/b_stepping.odb
-VIEWS_SPEF ?= $(ECO_DIR)/b_stepping.spef
-VIEWS_GDS ?= $(ECO_DIR)/b_stepping.gds
-VIEWS_REVISION_SDC := eco/b_stepping.sdc
-VIEWS_BUILT := eco_gds
-else ifeq ($(VIEWS_LEVEL),tangiero_fa_c)
-VIEWS_DB ?= $(C_ECO_DIR)/c_stepping.odb
-VIEWS_SPEF ?= $(C_ECO_DIR)/c_stepping.spef
-VIEWS_GDS ?= $(C_ECO_DIR)/c_stepping.gds
-VIEWS_REVISION_SDC := eco/b_stepping.sdc
-VIEWS_BUILT := eco_c_gds
-else ifeq ($(VIEWS_LEVEL),tangiero_fa_d)
-VIEWS_DB ?= $(D_ECO_DIR)/d_stepping.odb
-VIEWS_SPEF ?= $(D_ECO_DIR)/d_stepping.spef
-VIEWS_GDS ?= $(D_ECO_DIR)/d_stepping.gds
-VIEWS_REVISION_SDC := eco/b_stepping.sdc
-VIEWS_BUILT := eco_d_gds
-else
-VIEWS_DB ?= $(FLOW_DIR)/10_final.odb
-VIEWS_SPEF ?= $(FLOW_DIR)/10_final.spef
-VIEWS_GDS ?= $(FLOW_DIR)/final.gds
-VIEWS_REVISION_SDC :=
-VIEWS_BUILT := gds
-endif
+
+# Every level's views come from its layout after the status acknowledge
+# patch. The B, C and D steppings add the B figures to the constraints.
+VIEWS_DB ?= $(STATUS_DIR)/$(VIEWS_LEVEL)/status_ack.odb
+VIEWS_SPEF ?= $(STATUS_DIR)/$(VIEWS_LEVEL)/status_ack.spef
+VIEWS_GDS ?= $(STATUS_DIR)/$(VIEWS_LEVEL)/status_ack.gds
+VIEWS_REVISION_SDC := $(if $(filter tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(VIEWS_LEVEL)),eco/b_stepping.sdc)
+VIEWS_BUILT := status_ack_gds_$(VIEWS_LEVEL)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_SCRIPTS := flow/views.tcl $(FLOW_SCRIPTS) $(VIEWS_REVISION_SDC)
@@ -41,7 +23,7 @@ VIEWS_OPENROAD := VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEVEL=$(VIEWS_LEVEL) VIEWS_DB=$(V
 
 # Views taken from the flow's own database wait for the stage that makes
 # it. Any other database is used as it is.
-VIEWS_FLOW := $(if $(filter $(FLOW_DIR)/10_final.odb $(ECO_DIR)/b_stepping.odb $(C_ECO_DIR)/c_stepping.odb $(D_ECO_DIR)/d_stepping.odb,$(VIEWS_DB)),$(VIEWS_BUILT))
+VIEWS_FLOW := $(if $(filter $(STATUS_DIR)/$(VIEWS_LEVEL)/status_ack.odb,$(VIEWS_DB)),$(VIEWS_BUILT))
 
 # Every level, then the committed abstracts and models
 .PHONY: views views_committed

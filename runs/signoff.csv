@@ -13,7 +13,7 @@ tangiero_fa,output_latency_spread_cycles,0
 tangiero_fa,period_ns,0.8889
 tangiero_fa,power_mw,130.964
 tangiero_fa,setup_slack_ns,0.117701
-tangiero_fa,synth_cells,61247
+tangiero_fa,synth_cells,60648
 tangiero_fa,throughput_gbps,575.993
 tangiero_fa,timed_endpoints,41279
 tangiero_fa,wire_length_um,385764
@@ -23,7 +23,6 @@ tangiero_fa_b,bench_words_per_cycle,1
 tangiero_fa_b,cell_area_um2,9959.89
 tangiero_fa_b,core_area_um2,28355.3
 tangiero_fa_b,die_area_um2,29917.1
-tangiero_fa_b,eco_changed_cells_pct,1.86506
 tangiero_fa_b,excepted_endpoints,368
 tangiero_fa_b,exceptions,22
 tangiero_fa_b,hold_slack_ns,0.002942
@@ -32,10 +31,10 @@ tangiero_fa_b,output_latency_spread_cycles,0
 tangiero_fa_b,period_ns,0.8889
 tangiero_fa_b,power_mw,131.185
 tangiero_fa_b,setup_slack_ns,0.111633
-tangiero_fa_b,synth_cells,61247
+tangiero_fa_b,synth_cells,60648
 tangiero_fa_b,throughput_gbps,575.993
 tangiero_fa_b,timed_endpoints,41279
-tangiero_fa_b,wire_length_um,386976
+tangiero_fa_b,wire_length_um,386975
 tangiero_fa_c,bench_output_latency_cycles,180
 tangiero_fa_c,bench_sideband_latency_cycles,9
 tangiero_fa_c,bench_words_per_cycle,1
@@ -87,7 +86,7 @@ tangiero_fa_fast,output_latency_spread_cycles,0
 tangiero_fa_fast,period_ns,0.7143
 tangiero_fa_fast,power_mw,162.497
 tangiero_fa_fast,setup_slack_ns,0.010062
-tangiero_fa_fast,synth_cells,61247
+tangiero_fa_fast,synth_cells,60648
 tangiero_fa_fast,throughput_gbps,716.786
 tangiero_fa_fast,timed_endpoints,41279
-tangiero_fa_fast,wire_length_um,380350
+tangiero_fa_fast,wire_length_um,380349

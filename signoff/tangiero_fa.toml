@@ -2,7 +2,8 @@ include = ["signoff/tangiero_fa.limits.toml", "signoff/common.toml"]
 design = "design.json"
 
 [vars]
-final = "build/flow/10_final"
+base = "build/flow/10_final"
+patched = "build/status_ack/tangiero_fa/status_ack"
 
 [[mode]]
 name = "func"
@@ -13,9 +14,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tangiero_fa.sdc"]
 
 [files]
-synth = "build/flow/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
-odb = "$final.odb"
-gds = "build/flow/final.gds"
+synth = "build/status_ack/synth_tangiero_fa/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
+odb = "$patched.odb"
+def = "$patched.def"
+gds = "$patched.gds"
+
+# Metal-only status acknowledge patch on the level's routed layout
+# Every cell stays as placed, and V4 and every layer above keep their
+# wiring. M1 is held by make check_m1.
+[frozen]
+start = "$base.odb"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the status acknowledge patch moves one gate input on V1 to M4 of the routed A-stepping layout, and the base layers and V4 and above stay as taped out"
 
 # Committed abstract and timing models, written by make views
 [[rebuilt]]

@@ -3,8 +3,8 @@ design = "design.json"
 name = "tangiero_fa_b"
 
 [vars]
-base = "build/flow/10_final"
-eco = "build/eco/b_stepping"
+base = "build/eco/b_stepping"
+patched = "build/status_ack/tangiero_fa_b/status_ack"
 
 # The B stepping tightens hold uncertainty and the transition limit in
 # the constraints of each mode.
@@ -17,27 +17,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tangiero_fa.sdc", "eco/b_stepping.sdc"]
 
 [files]
-synth = "build/flow/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
-odb = "$eco.odb"
-def = "$eco.def"
-gds = "$eco.gds"
+synth = "build/status_ack/synth_tangiero_fa/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
+odb = "$patched.odb"
+def = "$patched.def"
+gds = "$patched.gds"
 
-# Clock gates may be upsized. At 100 ps of transition the net from a
-# gate to its first clock buffer reaches 126 ps at SS on the base, and no
-# clock buffer may be added to split it.
+# Metal-only status acknowledge patch on the level's routed layout
+# Every cell stays as placed, and V4 and every layer above keep their
+# wiring. M1 is held by make check_m1.
 [frozen]
 start = "$base.odb"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
-except = ["*_gate.u_icg"]
-reason = "the B stepping is a timing ECO on the routed A-stepping database; clock gates are upsized where their output nets miss the 100 ps transition limit, since no clock cell may be added"
-
-# ECO size
-# The base's instance count is the B database's placed cells less those
-# the ECO added, plus those it removed.
-[[goal]]
-figure = "eco_changed_cells_pct"
-value = "100 * (cells_added + cells_resized) / (placed_cells - cells_added + cells_removed)"
-max = 3
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the status acknowledge patch moves one gate input on V1 to M4 of the routed B-stepping layout, and the base layers and V4 and above stay as taped out"
 
 # Hand-off views, committed by make views_committed and held equal to
 # what make views writes from the ECO's database

@@ -3,8 +3,8 @@ design = "designs/tangiero_fa_c.json"
 name = "tangiero_fa_c"
 
 [vars]
-base = "build/eco/b_stepping"
-eco = "build/eco_c/c_stepping"
+base = "build/eco_c/c_stepping"
+patched = "build/status_ack/tangiero_fa_c/status_ack"
 
 # The C stepping keeps the B stepping's constraints in each mode.
 [[mode]]
@@ -16,28 +16,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tangiero_fa.sdc", "eco/b_stepping.sdc"]
 
 [files]
-synth = "build/c/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
-odb = "$eco.odb"
-def = "$eco.def"
-gds = "$eco.gds"
+synth = "build/status_ack/synth_tangiero_fa_c/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
+odb = "$patched.odb"
+def = "$patched.def"
+gds = "$patched.gds"
 
-# The counter clear is a functional ECO on the routed B-stepping database.
+# Metal-only status acknowledge patch on the level's routed layout
+# Every cell stays as placed, and V4 and every layer above keep their
+# wiring. M1 is held by make check_m1.
 [frozen]
 start = "$base.odb"
-keep = ["pins", "pin_order", "outline"]
-reason = "the C stepping adds the counter clear and the spare cells to the routed B-stepping database"
-
-# ECO size, spare cells aside
-# The frozen check counts the spare cells among the cells added, and no
-# figure of the run counts them apart, so the 576 spare cells (72 groups
-# of inverter, buffer, NAND2, NOR2, AOI21, XOR2, flop and tie cell that
-# eco/c_spares.tcl places, counted by make check_spares) are taken off by
-# number. The base count is the B stepping's placed cells, taps, fill and
-# decap aside.
-[[goal]]
-figure = "eco_changed_cells_pct"
-value = "100 * (cells_added - 576 + cells_resized) / (placed_cells - cells_added + cells_removed)"
-max = 1
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the status acknowledge patch moves one gate input on V1 to M4 of the routed C-stepping layout, and the base layers and V4 and above stay as taped out"
 
 # Hand-off views, written by make views from the C database
 [[rebuilt]]

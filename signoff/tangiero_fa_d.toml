@@ -3,8 +3,8 @@ design = "designs/tangiero_fa_d.json"
 name = "tangiero_fa_d"
 
 [vars]
-base = "build/eco_c/c_stepping"
-eco = "build/eco_d/d_stepping"
+base = "build/eco_d/d_stepping"
+patched = "build/status_ack/tangiero_fa_d/status_ack"
 
 # The D stepping keeps the B stepping's constraints in each mode.
 [[mode]]
@@ -16,20 +16,19 @@ name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/tangiero_fa.sdc", "eco/b_stepping.sdc"]
 
 [files]
-synth = "build/d/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
-odb = "$eco.odb"
-def = "$eco.def"
-gds = "$eco.gds"
+synth = "build/status_ack/synth_tangiero_fa_d/orfs/results/asap7/tangiero_fa/base/1_2_yosys.v"
+odb = "$patched.odb"
+def = "$patched.def"
+gds = "$patched.gds"
 
-# Metal-only change on the routed C database
-# Every cell stays as placed in C, and the wiring of V4 and every layer
-# above is C's. M1 is held by make check_m1, because a V1 via that lands
-# on a spare's pin is recorded on M1 too.
+# Metal-only status acknowledge patch on the level's routed layout
+# Every cell stays as placed, and V4 and every layer above keep their
+# wiring. M1 is held by make check_m1.
 [frozen]
 start = "$base.odb"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the D stepping is a metal-only revision of the routed C-stepping database: spare cells are connected and pins moved on V1 to M4, and the base layers and V4 and above stay as taped out"
+reason = "the status acknowledge patch moves one gate input on V1 to M4 of the routed D-stepping layout, and the base layers and V4 and above stay as taped out"
 
 # Hand-off views, written by make views from the D database
 [[rebuilt]]

@@ -9,7 +9,7 @@ foreach name {SLEW_DB SLEW_SPEF SLEW_NETS SLEW_REPORT} {
 load_stage [file normalize $::env(SLEW_DB)]
 set ::clock_tree_built 1
 read_checked_constraints
-read_sdc $project_dir/eco/b_stepping.sdc
+foreach sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : {}}] { read_sdc $project_dir/$sdc }
 set_parasitics
 read_spef [file normalize $::env(SLEW_SPEF)]
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""D-stepping wiring hold, cut and merge"""
+"""Metal-only ECO: wiring hold, cut and merge"""
 
 import argparse
 import collections
@@ -19,7 +19,7 @@ ORIENTS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "FN": (-1, 0, 0, 1), "FS": (1
 
 
 def fail(message):
-    sys.exit(f"d_hold: {message}")
+    sys.exit(f"metal_hold: {message}")
 
 
 class Library:
@@ -405,7 +405,7 @@ def hold(arguments):
             gained = [tap[0] for tap in taps[name]]
             kept_pins = [tuple(pin) for pin in pins if tuple(pin) not in gained]
             statements, cut_count = cut(name, statements, kept_pins, lost[name], geometry)
-            print(f"d_hold: {name}: {cut_count} wiring pieces cut for {len(lost[name])} lost pins, {len(gained)} branches to route")
+            print(f"metal_hold: {name}: {cut_count} wiring pieces cut for {len(lost[name])} lost pins, {len(gained)} branches to route")
             trimmed.extend(wiring_lines(name, statements))
             # The branch's two pins move to a net of their own for the route.
             for number, (new_pin, anchor) in enumerate(taps[name]):
@@ -428,7 +428,7 @@ def hold(arguments):
         fail("no BLOCKAGES section in the DEF")
     count = int(head[start].split()[1])
     head = head[:start] + [f"BLOCKAGES {count + len(blocks_out)} ;\n"] + head[start + 1:start + 1 + count] + blocks_out + head[start + 1 + count:]
-    print(f"d_hold: {len(blocks_out)} V1 keep-outs on {len(set(routed_pins))} pins")
+    print(f"metal_hold: {len(blocks_out)} V1 keep-outs on {len(set(routed_pins))} pins")
     with open(arguments.out, "w") as out:
         out.writelines(head)
         out.write(f"SPECIALNETS {int(lines[marks['SPECIALNETS']].split()[1]) + len(held)} ;\n")
@@ -444,7 +444,7 @@ def hold(arguments):
     with open(arguments.trimmed, "w") as out:
         out.write("\n".join(trimmed) + "\n")
     routed = len(new_nets) + sum(len(value) for value in taps.values())
-    print(f"d_hold: {len(held)} nets held as special wiring, {routed} nets to route")
+    print(f"metal_hold: {len(held)} nets held as special wiring, {routed} nets to route")
 
 
 def merge(arguments):
@@ -477,7 +477,7 @@ def merge(arguments):
         fail(f"branches of nets that were not cut: {sorted(branches)}")
     with open(arguments.out, "w") as out_file:
         out_file.write("\n".join(out) + "\n")
-    print(f"d_hold: wiring of {len(plan['new'])} new and {len(set(w[0] for w in plan['tap'] + plan['lose']))} base nets written")
+    print(f"metal_hold: wiring of {len(plan['new'])} new and {len(set(w[0] for w in plan['tap'] + plan['lose']))} base nets written")
 
 
 def main():

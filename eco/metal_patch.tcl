@@ -1,11 +1,13 @@
-# D-stepping metal-only patch
+# Metal-only patch
 
 source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] progress.tcl]
+source [file join [file dirname [info script]] metal_names.tcl]
 
-# Read the C database
+# Read the base database
 if {![info exists ::env(ECO_BASE)] || ![file exists $::env(ECO_BASE)]} { error "ECO_BASE does not name a file" }
-puts "eco_d: base $::env(ECO_BASE), output in $build_dir"
+if {![file exists $patch_script]} { error "ECO_PATCH does not name a file" }
+puts "$::label: base $::env(ECO_BASE), patch $patch_script, output in $build_dir"
 load_stage [file normalize $::env(ECO_BASE)]
 set block [ord::get_db_block]
 set instances_before [llength [$block getInsts]]
@@ -25,7 +27,7 @@ proc find_net_or_create {name} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
-    puts "eco_d: new net $name"
+    puts "$::label: new net $name"
   }
   return $net
 }
@@ -54,65 +56,65 @@ proc use_spare {name connections} {
   global spare_kinds used
   set block [ord::get_db_block]
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "eco_d: no spare $name" }
+  if {$inst eq "NULL"} { error "$::label: no spare $name" }
   if {![regexp {^spare_[0-9]+_[0-9]+_([a-z0-9]+)$} $name -> kind] || $kind ni $spare_kinds} {
-    error "eco_d: $name is not a combinational spare"
+    error "$::label: $name is not a combinational spare"
   }
   set tie [$block findNet [regsub {_[a-z0-9]+$} $name _low]]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne $tie} { error "eco_d: $name/$pin is not on its tie net" }
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"} { error "eco_d: the output $name/$pin is not open" }
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && $net ne $tie} { error "$::label: $name/$pin is not on its tie net" }
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && $net ne "NULL"} { error "$::label: the output $name/$pin is not open" }
   }
   # Lift the spare's hold for the change, and set it again after
   $inst setDoNotTouch 0
   $tie setDoNotTouch 0
   foreach {pin net_name} $connections {
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "eco_d: $name has no pin $pin" }
+    if {$iterm eq "NULL"} { error "$::label: $name has no pin $pin" }
     reconnect $iterm $net_name
   }
   $inst setDoNotTouch 1
   $tie setDoNotTouch 1
   dict set used $name [list [[$inst getMaster] getName] $connections]
-  puts "eco_d: $name ([[$inst getMaster] getName]) takes $connections"
+  puts "$::label: $name ([[$inst getMaster] getName]) takes $connections"
 }
 
 # Move a pin of an existing cell to another net
 proc move_pin {inst_name pin net_name} {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "eco_d: no instance $inst_name" }
+  if {$inst eq "NULL"} { error "$::label: no instance $inst_name" }
   set iterm [$inst findITerm $pin]
   set old [[$iterm getNet] getName]
   reconnect $iterm $net_name
-  puts "eco_d: $inst_name/$pin moves from $old to $net_name"
+  puts "$::label: $inst_name/$pin moves from $old to $net_name"
 }
 
 # Apply the patch
-source [file join [file dirname [info script]] d_patch.tcl]
-if {[llength [$block getInsts]] != $instances_before} { error "eco_d: the patch changed the number of instances" }
+source $patch_script
+if {[llength [$block getInsts]] != $instances_before} { error "$::label: the patch changed the number of instances" }
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {$pins < 2} { error "eco_d: net $name is left with $pins pins" }
+  if {$pins < 2} { error "$::label: net $name is left with $pins pins" }
 }
 
 # Plan the route
-# A new net is routed whole. A base net keeps its C wiring: a pin that it
+# A new net is routed whole. A base net keeps its base wiring: a pin that it
 # lost is cut away on M2 to M4, and each pin that it gained is reached by
 # a branch routed to the nearest of its existing pins.
 set plan {}
 set tapped {}
 foreach name [lsort [dict keys $changed]] {
-  if {[string match eco_d_* $name]} {
+  if {[string match ${new_prefix}* $name]} {
     lappend plan "new $name"
     continue
   }
   set net [$block findNet $name]
-  if {[llength [$net getBTerms]]} { error "eco_d: base net $name has a port, which the plan does not handle" }
+  if {[llength [$net getBTerms]]} { error "$::label: base net $name has a port, which the plan does not handle" }
   foreach pin [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}] { lappend plan "lose $name $pin" }
   if {![dict exists $gained $name]} continue
   set new_pins [dict get $gained $name]
@@ -132,24 +134,24 @@ foreach name [lsort [dict keys $changed]] {
     }
     lappend plan "tap $name $pin [lindex $best 1]"
     dict set tapped $name 1
-    puts [format "eco_d: %s gains %s, reached from %s, %.1f um away" $name $pin [lindex $best 1] [expr {fmod([lindex $best 0], 1000000) / 1000.0}]]
+    puts [format "%s: %s gains %s, reached from %s, %.1f um away" $::label $name $pin [lindex $best 1] [expr {fmod([lindex $best 0], 1000000) / 1000.0}]]
   }
 }
-puts "eco_d: [dict size $used] spares used, [dict size $changed] nets changed, [dict size $tapped] base nets tapped"
+puts "$::label: [dict size $used] spares used, [dict size $changed] nets changed, [dict size $tapped] base nets tapped"
 report_progress patch
 
 # Write the plan, the tapped nets and the spares used
-set channel [open $build_dir/d_stepping.plan.txt w]
+set channel [open $build_dir/$result.plan.txt w]
 puts $channel [join $plan \n]
 close $channel
 foreach {file items} [list changed $changed tapped $tapped] {
-  set channel [open $build_dir/d_stepping.$file.txt w]
+  set channel [open $build_dir/$result.$file.txt w]
   puts $channel [join [lsort [dict keys $items]] \n]
   close $channel
 }
-set channel [open $build_dir/d_stepping.spares.txt w]
+set channel [open $build_dir/$result.spares.txt w]
 dict for {name entry} $used { puts $channel "$name [lindex $entry 0] [lindex $entry 1]" }
 close $channel
-save_stage d_patched
-write_def $build_dir/d_patched.def
+save_stage $patched
+write_def $build_dir/$patched.def
 report_progress saved
