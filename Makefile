@@ -266,8 +266,9 @@ drc_draws:
 # beside it, and its result does not depend on what does. An ECO that
 # fails there is tried once more, and fails its levels, in the second
 # step. Each level's views and sign-off (signoff_LEVEL) and its own scripts
-# (own_LEVEL) run side by side, so that each level's verdict stands
-# whatever another's does. The views are written before the sign-off, which
+# (own_LEVEL) run side by side, four at a time, so that each level's
+# verdict stands whatever another's does. A sign-off takes up to about
+# 15 GB, and five of them side by side ran out of the machine's 47 GB. The views are written before the sign-off, which
 # holds the committed abstract and models equal to them. Every step runs,
 # and the target fails if any of them failed. Give SIGNOFF_ARGS=--record
 # to renew runs/signoff.csv, or --release for the release bars. The command
@@ -326,28 +327,31 @@ signoff:
 	fi
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"
 	@$(MAKE) --no-print-directory -j2 -Oline $(SIGNOFF_LAYOUTS)
-	@$(MAKE) --no-print-directory -k -j6 -Oline $(SIGNOFF_BRANCHES)
+	@$(MAKE) --no-print-directory -k -j4 -Oline $(SIGNOFF_BRANCHES)
 
 SIGNOFF_ECOS := $(if $(filter tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_gds) \
 	$(if $(filter tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_c_gds) \
 	$(if $(filter tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_d_gds)
 SIGNOFF_PATCHED := $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_LEVELS)),status_ack_gds_$(level))
+SIGNOFF_SYNTHS := $(sort $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_LEVELS)),status_ack_synth_$(subst _b,,$(level))))
 layout_tangiero_fa:
 	@$(MAKE) --no-print-directory gds
 	-@$(MAKE) --no-print-directory $(SIGNOFF_ECOS)
-	-@for goal in $(SIGNOFF_PATCHED); do $(MAKE) --no-print-directory $$goal; done
+	-@for goal in $(SIGNOFF_PATCHED) $(SIGNOFF_SYNTHS); do $(MAKE) --no-print-directory $$goal; done
 
 layout_tangiero_fa_fast:
 	@$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast gds
-	@$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast status_ack_gds_tangiero_fa_fast
+	@$(MAKE) --no-print-directory LEVEL=tangiero_fa_fast status_ack_gds_tangiero_fa_fast status_ack_synth_tangiero_fa_fast
 
 # An ECO's failure leaves its level and those built on it unsigned (the
 # ECO fails these targets before their recipes run). The grade's
 # floorplan is held to the A stepping's.
-signoff_tangiero_fa own_tangiero_fa: status_ack_gds_tangiero_fa
-signoff_tangiero_fa_b own_tangiero_fa_b: status_ack_gds_tangiero_fa_b
-signoff_tangiero_fa_c own_tangiero_fa_c: status_ack_gds_tangiero_fa_c
-signoff_tangiero_fa_d own_tangiero_fa_d: status_ack_gds_tangiero_fa_d
+# Each sign-off also needs its level's patched copies and reference
+# netlist, which the grade's layout step builds under its own settings.
+signoff_tangiero_fa own_tangiero_fa: status_ack_gds_tangiero_fa status_ack_synth_tangiero_fa
+signoff_tangiero_fa_b own_tangiero_fa_b: status_ack_gds_tangiero_fa_b status_ack_synth_tangiero_fa
+signoff_tangiero_fa_c own_tangiero_fa_c: status_ack_gds_tangiero_fa_c status_ack_synth_tangiero_fa_c
+signoff_tangiero_fa_d own_tangiero_fa_d: status_ack_gds_tangiero_fa_d status_ack_synth_tangiero_fa_d
 own_tangiero_fa_fast: pdn
 signoff_tangiero_fa_fast: $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),eco_gds)
 

@@ -48,3 +48,8 @@ r31,tangiero_fa_c,C patch on 5249862,release 1.2: SIGNOFF PASS with --release (s
 r32,tangiero_fa_b,5249862,ECO rebuilt with the route pinned to 8 threads (same DEF as release 1.2),111.6,0.0,2.9,,0,,,,1336 changed (1.75%; same DEF as release 1.1),r32_pinned_route_threads.rst
 r32,tangiero_fa_c,C patch on 5249862,ECO rebuilt with the route pinned to 8 threads (same DEF as release 1.2),32.3,0.0,4.0,,0,,,,513 added and 288 removed (same DEF as r30),r32_pinned_route_threads.rst
 r33,tangiero_fa_d,D patch on the C patch on 5249862,SIGNOFF PASS on the development build (--record); metal-only ECO routed clean; M1 unchanged; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 7 spares used; 2 pins moved; 17 nets on V1 to M4,r33_d_stepping_signoff.rst
+r34,tangiero_fa,5249862,release 1.3 attempt: SIGNOFF PASS with --release (same DEF as release 1.2),117.7,0.0,3.9,0,0,,,,,r34_release_1_3_attempt.rst
+r34,tangiero_fa_fast,5249862,release 1.3 attempt: SIGNOFF PASS with --release (same DEF as release 1.2),10.1,0.0,2.3,0,0,,,,,r34_release_1_3_attempt.rst
+r34,tangiero_fa_b,5249862,release 1.3 attempt: layout rebuilt (same DEF as release 1.2); sign-off killed out of memory,,,,,,,,,,r34_release_1_3_attempt.rst
+r34,tangiero_fa_c,C patch on 5249862,release 1.3 attempt: layout rebuilt (same DEF as release 1.2); sign-off stopped by a signal,,,,,,,,,,r34_release_1_3_attempt.rst
+r34,tangiero_fa_d,D patch on the C patch on 5249862,release 1.3 attempt: layout rebuilt (same DEF as r33); sign-off FAIL (no D copies or netlist built by make signoff),,,,,,,,,,r34_release_1_3_attempt.rst
