@@ -886,3 +886,8 @@ Patch
 In every level the acknowledge's next state comes from one AND2 (``u_cdc/_1526_``) of the synchronized request and the inverted fabric reset. ``eco/status_ack.tcl`` finds that gate from the acknowledge register, checks its two inputs by their drivers, and moves the input on the inverted fabric reset to the request's net. The gate then passes the request alone. No cell is added, removed or moved, and the clock tree and scan chains stay as they are.
 
 ``make status_ack_LEVEL`` runs the patch on the level's final layout with the scripts of every metal-only change (``eco/metal_patch.tcl``, ``eco/metal_hold.py``, ``eco/metal_route.tcl`` and ``eco/metal_final.tcl``, described under D stepping). The inverted fabric reset is cut free of the gate's pin, and the request's net reaches it by a branch on M2 to M4 from its nearest existing input pin. The sign-off's ``[frozen]`` table of each level holds the base layers, the clock tree, the pins, the pin order, the outline and every shape on V4 and above against the layout before the patch, and ``make check_m1`` holds M1. The B and C ECO checks (``make eco_check``, ``make eco_c_check``) judge the patched B and C layouts against their ECO bases, which the patch leaves with the same cells.
+
+Results
+~~~~~~~
+
+Run r35 patched every level on the development build (``runs/r35_status_ack_patch.rst``). In each level the patch moved ``u_cdc/_1526_/B``, the route left no violation, two nets changed on V1 to M3, and ``make check_m1`` found the M1 mask unchanged with three landings inside the AND2's pins. The request net's transition at SS rose by 2 ps, to 24.7 ps. Setup and hold at every corner are those of the layout before the patch to 0.1 ps, and the abstracts and models did not change. Each level's sign-off passed with every own script, and a DRC draw with seed 7 checked the one window that holds the changed wiring, which the default draw leaves out.

@@ -18,7 +18,8 @@ check_spares_d:
 # Pass only when the check fails on the lifted input, so that a check
 # that stops for another reason does not count.
 check_spares_d_fault:
-	@case_log=$(basename $(SPARES_D_BAD_DB)).case.log; \
+	@mkdir -p $(dir $(SPARES_D_BAD_DB)); \
+	case_log=$(basename $(SPARES_D_BAD_DB)).case.log; \
 	if ! SPARES_DB=$(SPARES_DB) SPARES_USED=$(SPARES_USED) SPARES_BAD_DB=$(SPARES_D_BAD_DB) \
 	  openroad -no_init -threads 2 -exit tests/cases/spares_used_bad.tcl > $$case_log 2>&1; then \
 	  cat $$case_log; echo "check_spares_d_fault: the fault case could not be written"; exit 1; \

@@ -41,7 +41,6 @@ tangiero_fa_c,bench_words_per_cycle,1
 tangiero_fa_c,cell_area_um2,10044.5
 tangiero_fa_c,core_area_um2,28355.3
 tangiero_fa_c,die_area_um2,29917.1
-tangiero_fa_c,eco_changed_cells_pct,0.705096
 tangiero_fa_c,excepted_endpoints,372
 tangiero_fa_c,exceptions,22
 tangiero_fa_c,hold_slack_ns,0.004009
@@ -50,7 +49,7 @@ tangiero_fa_c,output_latency_spread_cycles,0
 tangiero_fa_c,period_ns,0.8889
 tangiero_fa_c,power_mw,131.203
 tangiero_fa_c,setup_slack_ns,0.032275
-tangiero_fa_c,synth_cells,60713
+tangiero_fa_c,synth_cells,60679
 tangiero_fa_c,throughput_gbps,575.993
 tangiero_fa_c,timed_endpoints,41291
 tangiero_fa_c,wire_length_um,388839
@@ -68,10 +67,10 @@ tangiero_fa_d,output_latency_spread_cycles,0
 tangiero_fa_d,period_ns,0.8889
 tangiero_fa_d,power_mw,131.203
 tangiero_fa_d,setup_slack_ns,0.032276
-tangiero_fa_d,synth_cells,60656
+tangiero_fa_d,synth_cells,60737
 tangiero_fa_d,throughput_gbps,575.993
 tangiero_fa_d,timed_endpoints,41291
-tangiero_fa_d,wire_length_um,389028
+tangiero_fa_d,wire_length_um,389027
 tangiero_fa_fast,bench_output_latency_cycles,180
 tangiero_fa_fast,bench_sideband_latency_cycles,9
 tangiero_fa_fast,bench_words_per_cycle,1

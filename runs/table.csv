@@ -53,3 +53,8 @@ r34,tangiero_fa_fast,5249862,release 1.3 attempt: SIGNOFF PASS with --release (s
 r34,tangiero_fa_b,5249862,release 1.3 attempt: layout rebuilt (same DEF as release 1.2); sign-off killed out of memory,,,,,,,,,,r34_release_1_3_attempt.rst
 r34,tangiero_fa_c,C patch on 5249862,release 1.3 attempt: layout rebuilt (same DEF as release 1.2); sign-off stopped by a signal,,,,,,,,,,r34_release_1_3_attempt.rst
 r34,tangiero_fa_d,D patch on the C patch on 5249862,release 1.3 attempt: layout rebuilt (same DEF as r33); sign-off FAIL (no D copies or netlist built by make signoff),,,,,,,,,,r34_release_1_3_attempt.rst
+r35,tangiero_fa,5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,117.7,0.0,3.9,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
+r35,tangiero_fa_b,5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,111.6,0.0,2.9,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
+r35,tangiero_fa_fast,5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,10.1,0.0,2.3,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
+r35,tangiero_fa_c,C patch on 5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
+r35,tangiero_fa_d,D patch on the C patch on 5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
