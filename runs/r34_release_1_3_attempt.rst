@@ -21,7 +21,7 @@ So this machine, on Debian 13 with OpenROAD 26Q2, gives the released layouts.
 Sign-off
 --------
 
-The first sign-off runs reported ``N/A lock: there is no ../shared/lock, so nothing was compared``, because the clone's parent folder held no copy of the lock. A release without the lock comparison was not wanted, so the run was stopped 8 minutes into its sign-off step, the lock was made reachable from the clone's parent, and ``signoff lock`` passed there (21 files). The same command was then run again in the same clone. It kept every built stage (inputs unchanged, by content) and ran the sign-off step:
+The first sign-off runs gave ``lock`` as not applicable, with nothing compared, because the clone's parent folder held no copy of the lock. A release without the lock comparison was not wanted, so the run was stopped 8 minutes into its sign-off step, the lock was made reachable from the clone's parent, and ``signoff lock`` passed there (21 files). The same command was then run again in the same clone. It kept every built stage (inputs unchanged, by content) and ran the sign-off step:
 
 .. code-block:: text
 
