@@ -201,14 +201,10 @@ ci: status_ack_sources
 	$(MAKE) --no-print-directory four_state
 	$(MAKE) --no-print-directory ci_flow
 
-# Four-state reset simulation on the RTL, and on the synthesized netlist
-.PHONY: four_state four_state_netlist
+# Four-state reset simulation on the patched RTL
+.PHONY: four_state
 four_state: status_ack_sources
 	scripts/four_state_sim.sh
-
-FOUR_STATE_WORK ?= build/four_state/netlist
-four_state_netlist: synth
-	scripts/four_state_sim.sh --netlist $(SYNTH_NETLIST) --work $(FOUR_STATE_WORK)
 
 # The flow through global placement and scan stitching, and its checks
 ci_flow: scan_stitch

@@ -7,7 +7,8 @@
 C_DIR := build/c
 C_PATCHES := $(wildcard eco/c_stepping_*.patch)
 C_RELEASED := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
-C_RTL := $(addprefix $(C_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv)))
+C_RTL := $(addprefix $(C_DIR)/rtl/,$(RTL_NAMES))
 
 .PHONY: c_sources c_synth
 
@@ -38,7 +39,7 @@ copy_orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
-	VERILOG_FILES="$(addprefix $(CURDIR)/$(2)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))"
+	VERILOG_FILES="$(addprefix $(CURDIR)/$(2)/rtl/,$(RTL_NAMES))"
 C_ORFS_WORK := $(C_DIR)/orfs
 C_SYNTH_NETLIST := $(C_ORFS_WORK)/results/asap7/tangiero_fa/base/1_2_yosys.v
 C_ORFS_MAKE := $(call copy_orfs_make,$(C_ORFS_WORK),$(C_DIR))

@@ -6,7 +6,7 @@
 # changes.
 D_DIR := build/d
 D_PATCHES := $(C_PATCHES) $(wildcard eco/d_stepping_*.patch)
-D_RTL := $(addprefix $(D_DIR)/rtl/,$(notdir $(sort $(wildcard rtl/*.sv))))
+D_RTL := $(addprefix $(D_DIR)/rtl/,$(RTL_NAMES))
 
 .PHONY: d_sources d_synth
 

@@ -6,7 +6,6 @@
 # grade, c and d for the C and D steppings.
 STATUS_DIR := build/status_ack
 STATUS_PATCHES := eco/status_ack_rtl.patch eco/status_ack_bench.patch
-RTL_NAMES := $(notdir $(sort $(wildcard rtl/*.sv)))
 
 .PHONY: status_ack_sources
 
