@@ -140,7 +140,7 @@ Once locked at word a with lane position k, output word j holds lanes k to 15 of
 
 The report of an alignment word is sampled by carrier recovery at T_e + 9, where e is the word that holds the alignment word's last symbol (word a for k of 8 or less, a + 1 otherwise).
 
-Delivery starts with the first sub-frame start s (s = a + 58n, n = 0, 1, 2 and so on) for which ``sb_locked`` is sampled high no later than edge T_s + 164 (D less the start lead). Lock is declared by the report of word e2 = a + 116 (a + 117 for k of 9 or more), sampled at T_e2 + 9, so delivery starts with sub-frame a when T_e2 - T_a is at most 155 cycles. That holds while the 117 valid words after word a arrive within 155 cycles, which is 75.5% valid cycles. The line rate gives 83%. Below that bound the first delivered sub-frame is a + 58. After a mapping change, delivery restarts in the same way, counted from the edge at which the new image took effect in the core.
+Delivery starts with the first sub-frame start s (s = a + 58n, n = 0, 1, 2 and so on) for which ``sb_locked`` is sampled high no later than edge T_s + 164 (D less the start lead). Lock is declared by the report of word e2 = a + 116 (a + 117 for k of 9 or more), sampled at T_e2 + 9, so delivery starts with sub-frame a when T_e2 - T_a is at most 155 cycles. That holds while the 117 valid words after word a arrive within 155 cycles, which is 75.5% valid cycles. The line rate gives 83%. Below that bound the first delivered sub-frame is a + 58. After a mapping change, delivery restarts with the first sub-frame start s for which the new image took effect in the core no later than edge T_s + 161.
 
 A new delivery at a higher lane position than the one before it must not begin less than three valid words after the last delivered word, because the lanes between the two positions would need two pairs in one read slot. Such a delivery begins at the next sub-frame instead. This arises after a slip from k of 8 or less to k of 9 or more, where the new word a is the missed word that ended lock. The rule does not hold back a restart after a mapping change, which can begin one valid word after the last delivered word. The halt and the new start leave at least nine cycles between the two words, so their reads never share a slot.
 
