@@ -218,6 +218,18 @@ ci_flow: scan_stitch
 	signoff run signoff/tangiero_fa_c.toml --early $(C_SYNTH_NETLIST) --out build/signoff_early_c
 	$(MAKE) --no-print-directory d_synth
 	signoff run signoff/tangiero_fa_d.toml --early $(D_SYNTH_NETLIST) --out build/signoff_early_d
+	$(MAKE) --no-print-directory ci_eco
+
+# Each ECO's own configuration, on the RTL and netlist before the status
+# acknowledge patch
+.PHONY: ci_eco
+ci_eco: c_synth d_synth
+	signoff run signoff/tangiero_fa_b_eco.toml --only lock,design,bench --out build/signoff/ci_function_b_eco
+	signoff run signoff/tangiero_fa_c_eco.toml --only lock,design,bench --out build/signoff/ci_function_c_eco
+	signoff run signoff/tangiero_fa_d_eco.toml --only lock,design,bench --out build/signoff/ci_function_d_eco
+	signoff run signoff/tangiero_fa_b_eco.toml --early $(SYNTH_NETLIST) --out build/signoff_early_b_eco
+	signoff run signoff/tangiero_fa_c_eco.toml --early $(C_SYNTH_NETLIST) --out build/signoff_early_c_eco
+	signoff run signoff/tangiero_fa_d_eco.toml --early $(D_SYNTH_NETLIST) --out build/signoff_early_d_eco
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
@@ -257,22 +269,28 @@ drc_draws:
 # Whole sign-off
 # Each level's layout is built first: the A stepping's GDS, the B, C and
 # D ECOs and then each level's status acknowledge patch one after
-# another, beside the 1.4 GHz grade's GDS and its patch. Each
-# ECO route runs at 8 threads and takes up to 13 GB, so no sign-off runs
-# beside it, and its result does not depend on what does. An ECO that
-# fails there is tried once more, and fails its levels, in the second
-# step. Each level's views and sign-off (signoff_LEVEL) and its own scripts
-# (own_LEVEL) run side by side, four at a time, so that each level's
-# verdict stands whatever another's does. A sign-off takes up to about
-# 15 GB, and five of them side by side ran out of the machine's 47 GB. The views are written before the sign-off, which
-# holds the committed abstract and models equal to them. Every step runs,
-# and the target fails if any of them failed. Give SIGNOFF_ARGS=--record
+# another, beside the 1.4 GHz grade's GDS and its patch. Each ECO has its
+# own configuration (tangiero_fa_b_eco and so on), held against its base
+# as built before the patch, and each level's configuration holds its
+# patched layout against the layout before the patch. Each ECO route
+# runs at 8 threads and takes up to 13 GB, so no sign-off runs beside it,
+# and its result does not depend on what does. An ECO that fails there is
+# tried once more, and fails its levels, in the second step. There each
+# level's views and sign-off (signoff_LEVEL) run three at a time, beside
+# its own scripts (own_LEVEL) two at a time, so that each level's verdict
+# stands whatever another's does. Three sign-offs side by side took up to
+# 46 GB of the machine's 47, and five ran out of it. The views are written
+# before the sign-off, which holds the committed abstract and models
+# equal to them. Every step runs, and the target fails if any of them
+# failed. Give SIGNOFF_ARGS=--record
 # to renew runs/signoff.csv, or --release for the release bars. The command
 # refuses the two together, because a release compares its figures with
 # the committed record, so the target stops at once on that pair.
 # SIGNOFF_LEVELS chooses the levels.
 SIGNOFF_ARGS ?=
-SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c tangiero_fa_d
+SIGNOFF_LEVELS ?= tangiero_fa tangiero_fa_b tangiero_fa_fast tangiero_fa_c tangiero_fa_d \
+	tangiero_fa_b_eco tangiero_fa_c_eco tangiero_fa_d_eco
+SIGNOFF_PATCH_LEVELS := $(filter-out %_eco,$(SIGNOFF_LEVELS))
 SIGNOFF_THREADS := 6
 
 # Make settings of each level's own steps
@@ -283,8 +301,9 @@ SETTINGS_tangiero_fa_fast := LEVEL=tangiero_fa_fast
 # same for every level and run with the A stepping.
 # Each level is judged on its layout after the status acknowledge patch,
 # whose M1 is held to the layout before it by check_m1. The ECO checks
-# hold the B and C ECOs' limits against their bases on the patched
-# layouts, which the patch leaves with the same cells.
+# hold the B, C and D ECOs' limits against their bases on each ECO's own
+# layout and on the patched layout, which the patch leaves with the same
+# cells.
 status_db = $(STATUS_DIR)/$(1)/status_ack.odb
 status_m1 = "check_m1 M1_BASE=$(2).def M1_ECO=$(STATUS_DIR)/$(1)/status_ack.def"
 OWN_tangiero_fa := "check_floorplan PLACED_DB=$(call status_db,tangiero_fa) FLOORPLAN_DB=build/flow/2_floorplan.odb" \
@@ -305,17 +324,23 @@ OWN_tangiero_fa_c := "eco_c_check C_DB=$(call status_db,tangiero_fa_c)" \
 OWN_tangiero_fa_d := "eco_d_check D_DB=$(call status_db,tangiero_fa_d)" \
 	"check_floorplan PLACED_DB=$(call status_db,tangiero_fa_d) FLOORPLAN_DB=build/flow/2_floorplan.odb FLOW_THREADS=2" \
 	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa_d) SCAN_WORK=build/targets/scan_shift_d" \
-	four_state_d lock_saturation_d check_m1 check_m1_fault $(call status_m1,tangiero_fa_d,$(D_ECO_DIR)/d_stepping) \
+	four_state_d lock_saturation_d $(call status_m1,tangiero_fa_d,$(D_ECO_DIR)/d_stepping) \
 	"check_spares_d SPARES_DB=$(call status_db,tangiero_fa_d)" "check_spares_d_fault SPARES_DB=$(call status_db,tangiero_fa_d)"
 OWN_tangiero_fa_fast := "check_floorplan PLACED_DB=$(call status_db,tangiero_fa_fast) FLOORPLAN_DB=build/fast/2_floorplan.odb REFERENCE_DB=build/flow/3_pdn.odb" \
 	"check_targets TARGETS_DB=$(call status_db,tangiero_fa_fast) FLOORPLAN_DB=build/fast/2_floorplan.odb" \
 	"scan_shift TARGETS_DB=$(call status_db,tangiero_fa_fast) SCAN_WORK=build/targets/scan_shift_fast" \
 	$(call status_m1,tangiero_fa_fast,build/fast/10_final) \
 	four_state_status
+# The spare checks' fault cases run with the levels, since both write
+# to one folder.
+OWN_tangiero_fa_b_eco := eco_check
+OWN_tangiero_fa_c_eco := eco_c_check "check_spares SPARES_DB=$(C_ECO_DIR)/c_stepping.odb"
+OWN_tangiero_fa_d_eco := eco_d_check check_m1 check_m1_fault "check_spares_d SPARES_DB=$(D_ECO_DIR)/d_stepping.odb"
 
-SIGNOFF_LAYOUTS := $(if $(filter tangiero_fa tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
+SIGNOFF_LAYOUTS := $(if $(filter-out tangiero_fa_fast,$(SIGNOFF_LEVELS)),layout_tangiero_fa) \
 	$(if $(filter tangiero_fa_fast,$(SIGNOFF_LEVELS)),layout_tangiero_fa_fast)
-SIGNOFF_BRANCHES := $(foreach level,$(SIGNOFF_LEVELS),signoff_$(level) own_$(level))
+SIGNOFF_RUNS := $(addprefix signoff_,$(SIGNOFF_LEVELS))
+SIGNOFF_OWN := $(addprefix own_,$(SIGNOFF_LEVELS))
 .PHONY: signoff layout_tangiero_fa layout_tangiero_fa_fast
 signoff:
 	@if [ -n "$(filter --record,$(SIGNOFF_ARGS))" ] && [ -n "$(filter --release,$(SIGNOFF_ARGS))" ]; then \
@@ -323,13 +348,18 @@ signoff:
 	fi
 	@echo "signoff: levels $(SIGNOFF_LEVELS)"
 	@$(MAKE) --no-print-directory -j2 -Oline $(SIGNOFF_LAYOUTS)
-	@$(MAKE) --no-print-directory -k -j4 -Oline $(SIGNOFF_BRANCHES)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j3 -Oline $(SIGNOFF_RUNS) & runs=$$!; \
+	$(MAKE) --no-print-directory -k -j2 -Oline $(SIGNOFF_OWN) || status=1; \
+	wait $$runs || status=1; \
+	exit $$status
 
-SIGNOFF_ECOS := $(if $(filter tangiero_fa_b tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_gds) \
-	$(if $(filter tangiero_fa_c tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_c_gds) \
-	$(if $(filter tangiero_fa_d,$(SIGNOFF_LEVELS)),eco_d_gds)
-SIGNOFF_PATCHED := $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_LEVELS)),status_ack_gds_$(level))
-SIGNOFF_SYNTHS := $(sort $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_LEVELS)),status_ack_synth_$(subst _b,,$(level))))
+SIGNOFF_ECOS := $(if $(filter-out tangiero_fa tangiero_fa_fast,$(SIGNOFF_LEVELS)),eco_gds) \
+	$(if $(filter tangiero_fa_c% tangiero_fa_d%,$(SIGNOFF_LEVELS)),eco_c_gds) \
+	$(if $(filter tangiero_fa_d%,$(SIGNOFF_LEVELS)),eco_d_gds)
+SIGNOFF_PATCHED := $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_PATCH_LEVELS)),status_ack_gds_$(level))
+SIGNOFF_SYNTHS := $(sort $(foreach level,$(filter-out tangiero_fa_fast,$(SIGNOFF_PATCH_LEVELS)),status_ack_synth_$(subst _b,,$(level)))) \
+	$(if $(filter tangiero_fa_c_eco,$(SIGNOFF_LEVELS)),c_synth) $(if $(filter tangiero_fa_d_eco,$(SIGNOFF_LEVELS)),d_synth)
 layout_tangiero_fa:
 	@$(MAKE) --no-print-directory gds
 	-@$(MAKE) --no-print-directory $(SIGNOFF_ECOS)
@@ -349,7 +379,10 @@ signoff_tangiero_fa_b own_tangiero_fa_b: status_ack_gds_tangiero_fa_b status_ack
 signoff_tangiero_fa_c own_tangiero_fa_c: status_ack_gds_tangiero_fa_c status_ack_synth_tangiero_fa_c
 signoff_tangiero_fa_d own_tangiero_fa_d: status_ack_gds_tangiero_fa_d status_ack_synth_tangiero_fa_d
 own_tangiero_fa_fast: pdn
-signoff_tangiero_fa_fast: $(if $(filter tangiero_fa_b,$(SIGNOFF_LEVELS)),eco_gds)
+signoff_tangiero_fa_fast: $(if $(filter tangiero_fa_b%,$(SIGNOFF_LEVELS)),eco_gds)
+signoff_tangiero_fa_b_eco own_tangiero_fa_b_eco: eco_gds
+signoff_tangiero_fa_c_eco own_tangiero_fa_c_eco: eco_c_gds c_synth
+signoff_tangiero_fa_d_eco own_tangiero_fa_d_eco: eco_d_gds d_synth
 
 # Pass or fail of a list of steps, from the shell's status
 define verdict
@@ -357,9 +390,11 @@ if [ $$status = 0 ]; then echo "signoff: $(1) passed"; else echo "signoff: $(1) 
 exit $$status
 endef
 
+# An ECO's own configuration has no views: the level's views come from
+# its patched layout.
 signoff_%:
 	@status=0; \
-	$(MAKE) --no-print-directory $(SETTINGS_$*) view_level VIEWS_LEVEL=$* || status=1; \
+	$(if $(filter %_eco,$*),,$(MAKE) --no-print-directory $(SETTINGS_$*) view_level VIEWS_LEVEL=$* || status=1;) \
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out build/signoff/$* $(SIGNOFF_ARGS) || status=1; \
 	$(call verdict,$*)
 

@@ -356,7 +356,7 @@ The A stepping was repaired with margins between the two sets of figures, so tha
      - 0
      - 0
 
-Seven clock gates are upsized, because their output nets reach 126 ps at SS under the 100 ps limit and no clock buffer may be added to split them. The B sign-off's ``[frozen]`` table keeps the clock tree with those gates as its one exception, and ``make eco_check`` confirms that no cell joined or left any clock network. After the ECO the latest clock arrival at SS is 341.6 ps and the skew 67.7 ps, against 344.3 ps and 72.2 ps for the A stepping (run r17).
+Seven clock gates are upsized, because their output nets reach 126 ps at SS under the 100 ps limit and no clock buffer may be added to split them. The B ECO's sign-off configuration (``tangiero_fa_b_eco``) keeps the clock tree in its ``[frozen]`` table against the A database with those gates as its one exception, and ``make eco_check`` confirms that no cell joined or left any clock network. After the ECO the latest clock arrival at SS is 341.6 ps and the skew 67.7 ps, against 344.3 ps and 72.2 ps for the A stepping (run r17).
 
 The sign-off configuration of the B stepping includes the locked limits file, which sets the A stepping's hold uncertainty and transition limit, and a configuration cannot set those keys again. The B figures therefore live only in ``eco/b_stepping.sdc``, which each of the B sign-off's modes reads after the A constraints, so that the command times the B stepping with them. ``make eco_check`` reads each mode's constraints back and fails if any clock has less than 10 ps of hold uncertainty or the design-wide transition limit is over 100 ps.
 
@@ -775,7 +775,7 @@ A later change in the core domain behind the reset has 32.3 ps for any delay tha
 Frozen items of the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The C sign-off's ``[frozen]`` table keeps ``pins``, ``pin_order`` and ``outline`` against the B database. Placement and the clock tree are held by ``scripts/check_eco.tcl`` in ``make eco_c_check``, which judges changes by kind. No base cell may move (``ECO_MOVE_LIMIT_UM=0``), a removed base cell is noted, the spares are left out by one pattern (``spare_*``), and a register that joins an existing clock leaf is allowed (``ECO_NEW_SINKS=1``). Any other cell that joins or leaves a clock network fails, clock buffers, inverters and gates included, and a resized clock cell is noted.
+The C ECO's sign-off configuration (``tangiero_fa_c_eco``) keeps ``pins``, ``pin_order`` and ``outline`` in its ``[frozen]`` table against the B database. Placement and the clock tree are held by ``scripts/check_eco.tcl`` in ``make eco_c_check``, which judges changes by kind. No base cell may move (``ECO_MOVE_LIMIT_UM=0``), a removed base cell is noted, the spares are left out by one pattern (``spare_*``), and a register that joins an existing clock leaf is allowed (``ECO_NEW_SINKS=1``). Any other cell that joins or leaves a clock network fails, clock buffers, inverters and gates included, and a resized clock cell is noted.
 
 The sign-off's ``frozen.except`` takes names, as the failure prints them, with ``*`` as the only wildcard, and one list serves every kept item. An entry that matches no change fails the ``listed`` item. The table below gives the ``frozen`` group of the sign-off command (1.6d) on the run r30 database, with ``placement`` and ``clock_tree`` added to ``keep``, in scratch copies of the configuration. Without exceptions, ``placement`` fails on the 288 gates that the ECO swept (260 in ``u_lock``, 22 in ``u_regs`` and 6 in ``u_cdc``, printed as ``u_cdc._0822_ (removed)``). ``clock_tree`` fails on 75 cells: the 72 spare flops, which the item counts as added although their clock pins are tied low, and the three new registers ``u_cdc.cfg_image[23]$_SDFF_PP0_``, ``u_cdc.config_snapshot[23]$_DFFE_PP_`` and ``u_regs.image[23]$_SDFF_PP0_``.
 
@@ -862,7 +862,7 @@ A V1 landing of VIA12 is 22 nm tall in M1, so it lies wholly inside a pin only o
 3. ``eco/metal_route.tcl`` routes the new nets and the branches on M2 to M4 in that scratch layout and stops on any violation. A violation between a branch and its own net's held wiring is counted apart, because the two are one net again once merged.
 4. ``eco/metal_final.tcl`` adds the routed wiring to the patched database statement by statement, writes the database, DEF and netlist and extracts the parasitics.
 
-The sign-off's ``[frozen]`` table holds the base layers (every cell, fill and taps included, in its C place), the clock tree, the pins, the pin order, the outline and every shape on V4 and above. ``make check_m1`` holds M1: every M1 shape of D is in C and back, apart from V1 landings that lie wholly inside a pin.
+The D ECO's sign-off configuration (``tangiero_fa_d_eco``) holds in its ``[frozen]`` table the base layers (every cell, fill and taps included, in its C place), the clock tree, the pins, the pin order, the outline and every shape on V4 and above. ``make check_m1`` holds M1: every M1 shape of D is in C and back, apart from V1 landings that lie wholly inside a pin.
 
 Transition of the tapped nets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -885,7 +885,7 @@ Patch
 
 In every level the acknowledge's next state comes from one AND2 (``u_cdc/_1526_``) of the synchronized request and the inverted fabric reset. ``eco/status_ack.tcl`` finds that gate from the acknowledge register, checks its two inputs by their drivers, and moves the input on the inverted fabric reset to the request's net. The gate then passes the request alone. No cell is added, removed or moved, and the clock tree and scan chains stay as they are.
 
-``make status_ack_LEVEL`` runs the patch on the level's final layout with the scripts of every metal-only change (``eco/metal_patch.tcl``, ``eco/metal_hold.py``, ``eco/metal_route.tcl`` and ``eco/metal_final.tcl``, described under D stepping). The inverted fabric reset is cut free of the gate's pin, and the request's net reaches it by a branch on M2 to M4 from its nearest existing input pin. The sign-off's ``[frozen]`` table of each level holds the base layers, the clock tree, the pins, the pin order, the outline and every shape on V4 and above against the layout before the patch, and ``make check_m1`` holds M1. The B and C ECO checks (``make eco_check``, ``make eco_c_check``) judge the patched B and C layouts against their ECO bases, which the patch leaves with the same cells.
+``make status_ack_LEVEL`` runs the patch on the level's final layout with the scripts of every metal-only change (``eco/metal_patch.tcl``, ``eco/metal_hold.py``, ``eco/metal_route.tcl`` and ``eco/metal_final.tcl``, described under D stepping). The inverted fabric reset is cut free of the gate's pin, and the request's net reaches it by a branch on M2 to M4 from its nearest existing input pin. Each level's sign-off configuration (``tangiero_fa``, ``tangiero_fa_b``, ``tangiero_fa_fast``, ``tangiero_fa_c`` and ``tangiero_fa_d``) signs off its patched layout, with its views. Its ``[frozen]`` table holds the base layers, the clock tree, the pins, the pin order, the outline and every shape on V4 and above against the layout before the patch, and ``make check_m1`` holds M1. The ECOs keep their own configurations on the layouts before the patch, each with its ``[frozen]`` table against its base and its targets: ``tangiero_fa_b_eco`` against the A layout with the 3% ECO-size goal, ``tangiero_fa_c_eco`` against the B layout with the 1% goal, and ``tangiero_fa_d_eco`` against the C layout. The ECO checks (``make eco_check``, ``make eco_c_check``, ``make eco_d_check``) run on both the ECO's own layout and the patched one, which the patch leaves with the same cells.
 
 Results
 ~~~~~~~
