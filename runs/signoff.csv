@@ -35,6 +35,25 @@ tangiero_fa_b,synth_cells,60648
 tangiero_fa_b,throughput_gbps,575.993
 tangiero_fa_b,timed_endpoints,41279
 tangiero_fa_b,wire_length_um,386975
+tangiero_fa_b_eco,bench_output_latency_cycles,180
+tangiero_fa_b_eco,bench_sideband_latency_cycles,9
+tangiero_fa_b_eco,bench_words_per_cycle,1
+tangiero_fa_b_eco,cell_area_um2,9959.89
+tangiero_fa_b_eco,core_area_um2,28355.3
+tangiero_fa_b_eco,die_area_um2,29917.1
+tangiero_fa_b_eco,eco_changed_cells_pct,1.86506
+tangiero_fa_b_eco,excepted_endpoints,368
+tangiero_fa_b_eco,exceptions,22
+tangiero_fa_b_eco,hold_slack_ns,0.002942
+tangiero_fa_b_eco,max_delays_ns,0.8
+tangiero_fa_b_eco,output_latency_spread_cycles,0
+tangiero_fa_b_eco,period_ns,0.8889
+tangiero_fa_b_eco,power_mw,131.185
+tangiero_fa_b_eco,setup_slack_ns,0.111633
+tangiero_fa_b_eco,synth_cells,61247
+tangiero_fa_b_eco,throughput_gbps,575.993
+tangiero_fa_b_eco,timed_endpoints,41279
+tangiero_fa_b_eco,wire_length_um,386976
 tangiero_fa_c,bench_output_latency_cycles,180
 tangiero_fa_c,bench_sideband_latency_cycles,9
 tangiero_fa_c,bench_words_per_cycle,1
@@ -53,6 +72,25 @@ tangiero_fa_c,synth_cells,60679
 tangiero_fa_c,throughput_gbps,575.993
 tangiero_fa_c,timed_endpoints,41291
 tangiero_fa_c,wire_length_um,388839
+tangiero_fa_c_eco,bench_output_latency_cycles,180
+tangiero_fa_c_eco,bench_sideband_latency_cycles,9
+tangiero_fa_c_eco,bench_words_per_cycle,1
+tangiero_fa_c_eco,cell_area_um2,10044.5
+tangiero_fa_c_eco,core_area_um2,28355.3
+tangiero_fa_c_eco,die_area_um2,29917.1
+tangiero_fa_c_eco,eco_changed_cells_pct,0.705096
+tangiero_fa_c_eco,excepted_endpoints,372
+tangiero_fa_c_eco,exceptions,22
+tangiero_fa_c_eco,hold_slack_ns,0.004009
+tangiero_fa_c_eco,max_delays_ns,0.8
+tangiero_fa_c_eco,output_latency_spread_cycles,0
+tangiero_fa_c_eco,period_ns,0.8889
+tangiero_fa_c_eco,power_mw,131.203
+tangiero_fa_c_eco,setup_slack_ns,0.032275
+tangiero_fa_c_eco,synth_cells,60713
+tangiero_fa_c_eco,throughput_gbps,575.993
+tangiero_fa_c_eco,timed_endpoints,41291
+tangiero_fa_c_eco,wire_length_um,388839
 tangiero_fa_d,bench_output_latency_cycles,180
 tangiero_fa_d,bench_sideband_latency_cycles,9
 tangiero_fa_d,bench_words_per_cycle,1
@@ -71,6 +109,24 @@ tangiero_fa_d,synth_cells,60737
 tangiero_fa_d,throughput_gbps,575.993
 tangiero_fa_d,timed_endpoints,41291
 tangiero_fa_d,wire_length_um,389027
+tangiero_fa_d_eco,bench_output_latency_cycles,180
+tangiero_fa_d_eco,bench_sideband_latency_cycles,9
+tangiero_fa_d_eco,bench_words_per_cycle,1
+tangiero_fa_d_eco,cell_area_um2,10044.5
+tangiero_fa_d_eco,core_area_um2,28355.3
+tangiero_fa_d_eco,die_area_um2,29917.1
+tangiero_fa_d_eco,excepted_endpoints,372
+tangiero_fa_d_eco,exceptions,22
+tangiero_fa_d_eco,hold_slack_ns,0.004009
+tangiero_fa_d_eco,max_delays_ns,0.8
+tangiero_fa_d_eco,output_latency_spread_cycles,0
+tangiero_fa_d_eco,period_ns,0.8889
+tangiero_fa_d_eco,power_mw,131.203
+tangiero_fa_d_eco,setup_slack_ns,0.032276
+tangiero_fa_d_eco,synth_cells,60656
+tangiero_fa_d_eco,throughput_gbps,575.993
+tangiero_fa_d_eco,timed_endpoints,41291
+tangiero_fa_d_eco,wire_length_um,389028
 tangiero_fa_fast,bench_output_latency_cycles,180
 tangiero_fa_fast,bench_sideband_latency_cycles,9
 tangiero_fa_fast,bench_words_per_cycle,1
