@@ -58,3 +58,6 @@ r35,tangiero_fa_b,5249862 with the status acknowledge patch,SIGNOFF PASS on the 
 r35,tangiero_fa_fast,5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,10.1,0.0,2.3,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
 r35,tangiero_fa_c,C patch on 5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
 r35,tangiero_fa_d,D patch on the C patch on 5249862 with the status acknowledge patch,SIGNOFF PASS on the development build (--record); metal-only patch routed clean; M1 unchanged; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 1 pin moved; 2 nets on V1 to M3,r35_status_ack_patch.rst
+r36,tangiero_fa_b_eco,5249862,SIGNOFF PASS on the development build (--record); frozen against the A layout; own scripts pass,111.6,0.0,2.9,,0,,,,1123 added; 213 resized; 1.87% by the sign-off's count,r36_eco_configurations.rst
+r36,tangiero_fa_c_eco,C patch on 5249862,SIGNOFF PASS on the development build (--record); frozen against the B layout; own scripts pass,32.3,0.0,4.0,,0,,,,513 added and 288 removed spares aside; 0.71%,r36_eco_configurations.rst
+r36,tangiero_fa_d_eco,D patch on the C patch on 5249862,SIGNOFF PASS on the development build (--record); frozen against the C layout; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 17 nets on V1 to M4,r36_eco_configurations.rst
