@@ -358,7 +358,7 @@ The A stepping was repaired with margins between the two sets of figures, so tha
 
 Seven clock gates are upsized, because their output nets reach 126 ps at SS under the 100 ps limit and no clock buffer may be added to split them. The B ECO's sign-off configuration (``tangiero_fa_b_eco``) keeps the clock tree in its ``[frozen]`` table against the A database with those gates as its one exception, and ``make eco_check`` confirms that no cell joined or left any clock network. After the ECO the latest clock arrival at SS is 341.6 ps and the skew 67.7 ps, against 344.3 ps and 72.2 ps for the A stepping (run r17).
 
-The sign-off configuration of the B stepping includes the locked limits file, which sets the A stepping's hold uncertainty and transition limit, and a configuration cannot set those keys again. The B figures therefore live only in ``eco/b_stepping.sdc``, which each of the B sign-off's modes reads after the A constraints, so that the command times the B stepping with them. ``make eco_check`` reads each mode's constraints back and fails if any clock has less than 10 ps of hold uncertainty or the design-wide transition limit is over 100 ps.
+The B stepping's sign-off configurations (``tangiero_fa_b_eco`` for the ECO and ``tangiero_fa_b`` for the patched layout) include the locked limits file, which sets the A stepping's hold uncertainty and transition limit, and a configuration cannot set those keys again. The B figures therefore live only in ``eco/b_stepping.sdc``, which each of the B sign-off's modes reads after the A constraints, so that the command times the B stepping with them. ``make eco_check`` reads each mode's constraints back and fails if any clock has less than 10 ps of hold uncertainty or the design-wide transition limit is over 100 ps.
 
 1.4 GHz speed grade
 -------------------
