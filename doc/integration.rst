@@ -9,9 +9,9 @@ A 1.4 GHz speed grade of the A stepping (level ``tangiero_fa_fast``) is built fr
 
 The C stepping (level ``tangiero_fa_c``) is a functional ECO of the routed B database that adds ``COMMAND.clear_counts`` (register map 2.0) and spare cells. It passed its sign-off on the development build in run r30, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF under the B stepping's 10 ps of hold uncertainty. Release 1.2 is commit a403042: in run r31, one clean ``make signoff`` with the release bars from a fresh clone of it, all four levels passed their sign-off and every own script, the A and B steppings and the grade with the layouts and views of release 1.1 and the C stepping with those of r30.
 
-The D stepping (level ``tangiero_fa_d``) is a metal-only revision of the routed C database that gives register map 2.1: ``ID`` reads 0x4641_0201 and a write to a read-only register gets the ERROR response. It changes only V1, M2, V2, M3, V3 and M4, with seven of the C stepping's spare gates, so its base layers and every layer from V4 up are the C stepping's. It passed every check of its sign-off but the record of its own figures on the development build in run r33, which then renewed that record, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF, the C stepping's. It is not part of a release yet.
+The D stepping (level ``tangiero_fa_d``) is a metal-only revision of the routed C database that gives register map 2.1: ``ID`` reads 0x4641_0201 and a write to a read-only register gets the ERROR response. It changes only V1, M2, V2, M3, V3 and M4, with seven of the C stepping's spare gates, so its base layers and every layer from V4 up are the C stepping's. It passed every check of its sign-off but the record of its own figures on the development build in run r33, which then renewed that record, with the worst setup slack +32.3 ps at SS and the worst hold slack +4.0 ps at FF, the C stepping's. Release 1.3 is commit 42e0da2: in run r37, one clean ``make signoff`` with the release bars from a fresh clone of it, all five levels with the status acknowledge patch, and the B, C and D ECOs in their own configurations, passed their sign-off and every own script.
 
-Every level carries the status acknowledge patch, a metal-only change of its routed layout that lets status snapshots cross while the fabric is in reset, so ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` follow the core through a fabric reset (register maps 1.0, 2.0 and 2.1 alike). It moves one input of one AND2 in ``u_cdc`` on V1 to M3 and changes no cell, pin, clock or scan path, and run r35 signed the patched layouts off. The databases delivered with the views are the patched ones, ``build/status_ack/LEVEL/status_ack.*``, and the committed abstracts and models did not change.
+Every level carries the status acknowledge patch, a metal-only change of its routed layout that lets status snapshots cross while the fabric is in reset, so ``STATUS``, ``LOCK_COUNT`` and ``MISS_COUNT`` follow the core through a fabric reset (register maps 1.0, 2.0 and 2.1 alike). It moves one input of one AND2 in ``u_cdc`` on V1 to M3 and changes no cell, pin, clock or scan path, and run r35 signed the patched layouts off. The databases delivered with the views are the patched ones, ``build/status_ack/LEVEL/status_ack.*``. The abstracts written from the patched layouts equal the committed ones byte for byte. The models differ from the committed ones, which were written from the layouts before the patch, in the last digits of 2,374 table values over the fifteen Liberty files, by at most 0.12% (run r37), and the sign-off's ``rebuilt`` check holds them within its 1%.
 
 Views
 -----

@@ -890,4 +890,4 @@ In every level the acknowledge's next state comes from one AND2 (``u_cdc/_1526_`
 Results
 ~~~~~~~
 
-Run r35 patched every level on the development build (``runs/r35_status_ack_patch.rst``). In each level the patch moved ``u_cdc/_1526_/B``, the route left no violation, two nets changed on V1 to M3, and ``make check_m1`` found the M1 mask unchanged with three landings inside the AND2's pins. The request net's transition at SS rose by 2 ps, to 24.7 ps. Setup and hold at every corner are those of the layout before the patch to 0.1 ps, and the abstracts and models did not change. Each level's sign-off passed with every own script, and a DRC draw with seed 7 checked the one window that holds the changed wiring, which the default draw leaves out.
+Run r35 patched every level on the development build (``runs/r35_status_ack_patch.rst``). In each level the patch moved ``u_cdc/_1526_/B``, the route left no violation, two nets changed on V1 to M3, and ``make check_m1`` found the M1 mask unchanged with three landings inside the AND2's pins. The request net's transition at SS rose by 2 ps, to 24.7 ps. Setup and hold at every corner are those of the layout before the patch to 0.1 ps. The abstracts did not change, and the models changed by at most 0.12% in any table value (run r37). Each level's sign-off passed with every own script, and a DRC draw with seed 7 checked the one window that holds the changed wiring, which the default draw leaves out. Release 1.3 (run r37) signed off all five patched levels and the three ECO configurations in one clean run.

@@ -41,7 +41,7 @@ Two nets change, on V1 to M3 only. The cut removes the M2 and M3 stub of ``u_cdc
 Sign-off
 --------
 
-Each level's sign-off ran with ``--record`` (``make signoff_LEVEL``), and its own scripts with ``make own_LEVEL``. The ``[frozen]`` figures of every level are 0 cells added, removed, resized or moved and 2 nets rerouted, with the base layers, clock tree, pins, pin order, outline and V4 and above as before the patch. ``equiv`` proves each final netlist against the level's patched RTL synthesized with its settings (``make status_ack_synth_LEVEL``), and ``rtl`` against the patched RTL. The committed abstracts and models equal the rebuilt ones, so no view changed.
+Each level's sign-off ran with ``--record`` (``make signoff_LEVEL``), and its own scripts with ``make own_LEVEL``. The ``[frozen]`` figures of every level are 0 cells added, removed, resized or moved and 2 nets rerouted, with the base layers, clock tree, pins, pin order, outline and V4 and above as before the patch. ``equiv`` proves each final netlist against the level's patched RTL synthesized with its settings (``make status_ack_synth_LEVEL``), and ``rtl`` against the patched RTL. The committed abstracts and models pass the sign-off's ``rebuilt`` check against the rebuilt ones. The abstracts are equal byte for byte, and the models differ by at most 0.12% in a table value (compared in run r37).
 
 .. list-table::
    :header-rows: 1

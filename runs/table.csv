@@ -61,3 +61,11 @@ r35,tangiero_fa_d,D patch on the C patch on 5249862 with the status acknowledge 
 r36,tangiero_fa_b_eco,5249862,SIGNOFF PASS on the development build (--record); frozen against the A layout; own scripts pass,111.6,0.0,2.9,,0,,,,1123 added; 213 resized; 1.87% by the sign-off's count,r36_eco_configurations.rst
 r36,tangiero_fa_c_eco,C patch on 5249862,SIGNOFF PASS on the development build (--record); frozen against the B layout; own scripts pass,32.3,0.0,4.0,,0,,,,513 added and 288 removed spares aside; 0.71%,r36_eco_configurations.rst
 r36,tangiero_fa_d_eco,D patch on the C patch on 5249862,SIGNOFF PASS on the development build (--record); frozen against the C layout; own scripts pass,32.3,0.0,4.0,,0,,,,0 cells changed; 17 nets on V1 to M4,r36_eco_configurations.rst
+r37,tangiero_fa,5249862 with the status acknowledge patch,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,117.7,0.0,3.9,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_b,5249862 with the status acknowledge patch,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,111.6,0.0,2.9,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_fast,5249862 with the status acknowledge patch,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,10.1,0.0,2.3,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_c,C patch on 5249862 with the status acknowledge patch,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,32.3,0.0,4.0,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_d,D patch on the C patch on 5249862 with the status acknowledge patch,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,32.3,0.0,4.0,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_b_eco,5249862,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,111.6,0.0,2.9,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_c_eco,C patch on 5249862,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,32.3,0.0,4.0,,0,,,,,r37_release_1_3.rst
+r37,tangiero_fa_d_eco,D patch on the C patch on 5249862,release 1.3: SIGNOFF PASS with --release (same DEF as the development build); own scripts pass,32.3,0.0,4.0,,0,,,,,r37_release_1_3.rst
