@@ -45,7 +45,7 @@ Final DEFs and views
    a9de5fde6a3f2011d2fdf4fc88319fbd  build/status_ack/tangiero_fa_c/status_ack.def     (C patched; run r35 the same)
    5611ae82ad61d0b88f1177ec1fba8706  build/status_ack/tangiero_fa_d/status_ack.def     (D patched; run r35 the same)
 
-The layouts of releases 1.0 to 1.2 are rebuilt byte for byte, and so are those of the D stepping (run r33) and of every patched level (run r35). The abstracts that the run wrote equal the committed files in ``views/`` byte for byte. The fifteen committed Liberty models were written from the layouts before the patch, and differ from those that the run wrote in the last digits of 2,374 table values, by at most 0.12% (``tangiero_fa_d_TT.lib``, 1.19752 against 1.19614). Each level's ``rebuilt`` check holds them within 1% and passed.
+The layouts of releases 1.0 to 1.2 are rebuilt byte for byte, and so are those of the D stepping (run r33) and of every patched level (run r35), so the picture of run r35 (``runs/r35_status_ack_patch.png``) shows the released patch. The abstracts that the run wrote equal the committed files in ``views/`` byte for byte. The fifteen committed Liberty models were written from the layouts before the patch, and differ from those that the run wrote in the last digits of 2,374 table values, by at most 0.12% (``tangiero_fa_d_TT.lib``, 1.19752 against 1.19614). Each level's ``rebuilt`` check holds them within 1% and passed.
 
 Figures
 -------
